@@ -309,7 +309,7 @@ One word for each block, in block raster order:
    * - ``[21:20]``
      - interpolation mode, 0 to 3
    * - ``[31:22]``
-     - ``SAD_b* >> 4``
+     - ``SAD_b* >> 4``, truncated
 
 ``vec_ready`` acts in the cycle in which it is sampled, like
 ``luma_tready``. The vector link and luma out are independent: either may

@@ -152,7 +152,9 @@ seeds, in this order:
      - ``clamp(s0 + s1)``
 
 ``s0`` and ``s1`` are the two half-pel seed vectors of macroblock
-``bx >> 1`` in macroblock row ``by >> 1``. A neighbour that lies outside the
+``bx >> 1`` in macroblock row ``by >> 1``, in half pixels and half field
+lines. The doubling and the sum are exact, with no 16-bit wrap before the
+clamp, so a seed of 20,000 gives the largest vector and not a wrapped one. A neighbour that lies outside the
 field (left of ``bx = 0``, above ``by = 0``, right of ``bx = 16W - 1``) gives
 ``(0, 0)``. The refined vector of a block is its final best vector ``v*``,
 whatever interpolation mode was chosen for it.
@@ -160,7 +162,9 @@ whatever interpolation mode was chosen for it.
 Round 2 tries ``b1 + (2, 0)``, ``b1 + (-2, 0)``, ``b1 + (0, 2)`` and
 ``b1 + (0, -2)``, each clamped, in that order, where ``b1`` is the best
 vector after round 1. Round 3 tries the same four steps of 1 around ``b2``,
-the best after round 2.
+the best after round 2. A step that the clamp cuts back onto the best
+vector, or any other repeated vector, is evaluated again and cannot replace
+the best.
 
 The best vector is the one with the lowest ``SAD_b``. A later candidate
 replaces the best only when its ``SAD_b`` is strictly lower, so the earliest
