@@ -252,7 +252,8 @@ row 0, then of block row 1, and so on.
 
 Tile and stripe word layouts are given in the specification. ``win_tready``
 is low while the buffer that the next load would fill is still in use, and
-while the core is in reset. A load whose ``win_tlast`` does not fall on its
+while the core is in reset. A stripe beat takes two cycles, so the DMA can
+send a whole load in 1,133 cycles. A load whose ``win_tlast`` does not fall on its
 1,079th beat, or whose first beat lacks ``win_tuser``, sets
 ``STATUS.order_error``. The refiner then counts beats as specified and does
 not resynchronize.
@@ -386,6 +387,16 @@ Writes to read-only registers complete with ``reg_err`` at 1 and change
 nothing. Every address but ``ID`` is in the core, and an access to it
 completes with ``reg_err`` at 1 while the core is in reset.
 
+Reserved bits are ignored on a write and read as 0. A write, or any access
+that ends with an error, returns ``reg_rdata`` 0. ``BIST_CONTROL`` reads as
+0. An access to a core register takes about five ``reg_clk`` cycles.
+
+When the core reset asserts while an access is in flight, the access ends
+with ``reg_err`` unless the core had already answered it, in which case it
+may still complete normally at the next ``reg_clk`` edge. Either outcome is
+allowed. Core registers answer with ``reg_err`` until three ``reg_clk`` edges
+after the core's synchronized reset has been released.
+
 ``FIELD_SIZE`` written while a field runs takes effect at the start of the
 next field. A write of ``W`` outside 1 to 15 or ``H`` outside 1 to 135
 completes with ``reg_err`` and changes nothing.
@@ -418,7 +429,10 @@ Each signature starts at 0xFFFFFFFF when the BIST starts. A fault-free macro
 gives the signature that the reference model computes.
 
 The BIST takes the macros from the refiner. While it runs, ``win_tready``
-and ``seed_tready`` are low, and the refiner starts no block. The memory
+and ``seed_tready`` are low, from the cycle after the start, and the
+refiner starts no block. A beat taken in the cycle of the start is written
+after the BIST ends. A block already in progress when the BIST starts gives
+undefined results. The memory
 contents are lost, so you must start it after a core reset and before any
 traffic, or reset the core after it. A second write to ``BIST_CONTROL``
 while ``bist_busy`` is 1 completes with ``reg_err`` and is ignored. Every

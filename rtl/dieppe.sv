@@ -314,8 +314,9 @@ module dieppe
   assign vec_valid = vec_valid_q & core_reset_n;
 
   // window macros: index 4f + 2b + k
-  // The refiner reads buffer window_read_buffer, and window_load only
-  // writes the other one, which is empty until its load completes.
+  // A write wins the port. window_load writes only a buffer that is not
+  // full and the refiner reads only a full one, so they never meet, but
+  // the read pointer already names a buffer while its first load is written.
   logic [127:0] window_macro_data [8];
 
   for (genvar index = 0; index < 8; index++) begin : g_window
@@ -332,9 +333,9 @@ module dieppe
 
     sram_macro #(.WIDTH(128), .DEPTH(256)) u_sram (
       .clk         (core_clock[0]),
-      .ce          (read_side ? window_read_enable[2 * FIELD + BANK] : write_hit),
-      .we          (~read_side & write_hit),
-      .addr        (read_side ? window_read_address[2 * FIELD + BANK] : window_write_address),
+      .ce          (write_hit | (read_side & window_read_enable[2 * FIELD + BANK])),
+      .we          (write_hit),
+      .addr        (write_hit ? window_write_address : window_read_address[2 * FIELD + BANK]),
       .wdata       (window_write_data),
       .rdata       (window_macro_data[index]),
       .bist_active (bist_active),
@@ -360,13 +361,15 @@ module dieppe
 
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_stripe
     logic read_side;
+    logic write_hit;
     assign read_side = (window_read_buffer == buffer[0]);
+    assign write_hit = stripe_write_enable & (window_write_buffer == buffer[0]);
 
     sram_macro #(.WIDTH(64), .DEPTH(256)) u_sram (
       .clk         (core_clock[0]),
-      .ce          (read_side ? stripe_read_enable : stripe_write_enable & (window_write_buffer == buffer[0])),
-      .we          (~read_side & stripe_write_enable & (window_write_buffer == buffer[0])),
-      .addr        (read_side ? stripe_read_address : stripe_write_address),
+      .ce          (write_hit | (read_side & stripe_read_enable)),
+      .we          (write_hit),
+      .addr        (write_hit ? stripe_write_address : stripe_read_address),
       .wdata       (stripe_write_data),
       .rdata       (stripe_macro_data[buffer]),
       .bist_active (bist_active),

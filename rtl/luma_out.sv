@@ -1,0 +1,96 @@
+// Luma output stream
+module luma_out (
+  input  logic         core_clock,
+  input  logic         core_reset_n,
+  input  logic         test_mode,
+
+  input  logic         block_valid,
+  output logic         block_ready,
+  input  logic [255:0] block_data,
+  input  logic         block_first,
+  input  logic         block_row_end,
+
+  output logic [127:0] luma_tdata,
+  output logic         luma_tvalid,
+  input  logic         luma_tready,
+  output logic         luma_tlast,
+  output logic         luma_tuser
+);
+
+  // beat 0 in the output register, beat 1 in the skid entry
+  logic         output_valid;
+  logic [127:0] output_data;
+  logic         output_first;
+  logic         output_last;
+  logic         skid_valid;
+  logic [127:0] skid_data;
+  logic         skid_last;
+  logic         block_in;
+
+  // take a block only into an empty buffer
+  assign block_ready = ~output_valid;
+  assign block_in = block_valid & ~output_valid;
+
+  // gate the data registers while nothing is held or offered
+  logic data_clock;
+
+  clock_gate u_data_gate (
+    .clock       (core_clock),
+    .enable      (block_valid | output_valid),
+    .test_enable (test_mode),
+    .gated_clock (data_clock)
+  );
+
+  // select every next state with luma_tready last
+  // The ready input must act in the cycle in which it is sampled, so it
+  // only selects between two next states that do not depend on it. A beat
+  // is taken exactly at an edge with valid and ready both 1. Keep any new
+  // logic off this select, because the port leaves little time inside.
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n) begin
+      output_valid <= 1'b0;
+      output_first <= 1'b0;
+      output_last <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (luma_tready) begin
+      output_valid <= block_in | skid_valid;
+      output_first <= block_in & block_first;
+      output_last <= block_in ? 1'b0 : skid_valid & skid_last;
+      skid_valid <= block_in;
+    end else begin
+      output_valid <= block_in | output_valid;
+      output_first <= block_in ? block_first : output_first;
+      output_last <= block_in ? 1'b0 : output_last;
+      skid_valid <= block_in | skid_valid;
+    end
+  end
+
+  always_ff @(posedge data_clock) begin
+    if (luma_tready) begin
+      output_data <= block_in ? block_data[127:0] : skid_data;
+    end else begin
+      output_data <= block_in ? block_data[127:0] : output_data;
+    end
+  end
+
+  // hold the second beat of the block
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n) begin
+      skid_last <= 1'b0;
+    end else if (block_in) begin
+      skid_last <= block_row_end;
+    end
+  end
+
+  always_ff @(posedge data_clock) begin
+    if (block_in) begin
+      skid_data <= block_data[255:128];
+    end
+  end
+
+  assign luma_tvalid = output_valid;
+  assign luma_tdata = output_data;
+  assign luma_tuser = output_first;
+  assign luma_tlast = output_last;
+
+endmodule
