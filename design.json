@@ -14,6 +14,9 @@
     "rtl/seed_load.sv",
     "rtl/luma_out.sv",
     "rtl/vector_out.sv",
+    "rtl/bilinear_tap.sv",
+    "rtl/absolute_difference.sv",
+    "rtl/sad_tree.sv",
     "rtl/window_fetch.sv",
     "rtl/match_array.sv",
     "rtl/select.sv",
@@ -24,25 +27,69 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.9434, "target_ns": 0.9434},
-    {"port": "reg_clk", "period_ns": 4.0, "target_ns": 4.0},
-    {"port": "test_clk", "period_ns": null, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 0.9434,
+      "target_ns": 0.9434
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "test_clk",
+      "period_ns": null,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "dieppe_tb",
-    "files": ["tb/dieppe_tb.sv"],
+    "files": [
+      "tb/dieppe_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dieppe_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["sdc/dieppe_flow.sdc"]},
-  "goal": {"figure": "bench_block_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "sdc/dieppe_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_block_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -270,8 +270,10 @@ Memories
 
 A vector word holds ``vx`` in bits ``[15:0]`` and ``vy`` in bits
 ``[31:16]``, sign-extended. Every macro reads on the rising clock edge and
-gives its data in the same cycle, 218 ps after the edge. The refiner
-registers every read before using it.
+gives its data in the same cycle, 218 ps after the edge, and holds it until
+its next access. The refiner relies on that hold: it skips a read whose tile
+row is already on the macro's output. It registers every read before
+using it.
 
 The window buffers fill in turn. Window loads are counted from reset; load
 ``n`` goes into buffer ``n mod 2``, which the refiner reads while it works on
