@@ -66,7 +66,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=fractions",
+      "+test=modes",
+      "+test=late_window",
+      "+test=bist",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=reset_offsets",
+      "+test=reset_both",
+      "+test=registers",
+      "+test=channels"
     ]
   },
   "spec": "doc/specification.rst",

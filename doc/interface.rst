@@ -357,7 +357,7 @@ access from the next cycle on. Only one access is in flight at a time.
    * - 0x06
      - ``STATUS``
      - R, W1C
-     - 0
+     - 0x00000001
      - bit 0 ``idle`` (no block in progress and no window held), bit 1
        ``order_error`` (sticky, write 1 to clear), bit 2 ``bist_busy``,
        bit 3 ``bist_done``, bit 4 ``bist_fail``

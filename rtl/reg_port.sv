@@ -46,12 +46,10 @@ module reg_port
     .reset_n_out (core_alive_async)
   );
 
+  // Keep it out of the register-domain reset, so that an access in the
+  // first cycle after that reset sees the core as it is.
   always_ff @(posedge reg_clock) begin
-    if (!reg_reset_n) begin
-      core_alive <= 1'b0;
-    end else begin
-      core_alive <= core_alive_async;
-    end
+    core_alive <= core_alive_async;
   end
 
   // return the acknowledge level to reg_clock
@@ -207,12 +205,20 @@ module reg_port
 
   assign write_done = serving & access_write & ~access_error;
 
+  // Hold the answer through a core reset. The register domain can still
+  // see the acknowledge in its synchronizer for a cycle after the reset
+  // asserts, and must then read the answer that the core gave.
+  always_ff @(posedge bank_clock) begin
+    if (serving) begin
+      core_error <= access_error;
+      core_read_data <= (access_write || access_error) ? '0 : access_read_data;
+    end
+  end
+
   always_ff @(posedge bank_clock) begin
     if (!core_reset_n) begin
       serving <= 1'b0;
       acknowledge_level <= 1'b0;
-      core_error <= 1'b0;
-      core_read_data <= '0;
       bist_start <= 1'b0;
       field_windows <= FIELD_SIZE_RESET[3:0];
       field_rows <= FIELD_SIZE_RESET[15:8];
@@ -222,8 +228,6 @@ module reg_port
       bist_start <= write_done & (access_address == ADDR_BIST_CONTROL) & access_data[0];
       if (serving) begin
         acknowledge_level <= 1'b1;
-        core_error <= access_error;
-        core_read_data <= (access_write || access_error) ? '0 : access_read_data;
       end else if (!request_sync) begin
         acknowledge_level <= 1'b0;
       end
