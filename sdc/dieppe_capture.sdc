@@ -1,0 +1,48 @@
+# Dieppe-MCDI capture mode
+
+set sdc_dir [file dirname [info script]]
+
+# Clocks
+create_clock -name test_clk -period 2500 [get_ports test_clk]
+
+# Every phase gate stays open, so each passes test_clk unchanged. The
+# register domain's gate runs on phase 3.
+create_generated_clock -name capture_clk0 -source [get_ports test_clk] -divide_by 1 \
+  [get_pins {u_clock_reset.g_phase\[0\].u_phase_gate.u_icg/GCLK}]
+create_generated_clock -name capture_clk1 -source [get_ports test_clk] -divide_by 1 \
+  [get_pins {u_clock_reset.g_phase\[1\].u_phase_gate.u_icg/GCLK}]
+create_generated_clock -name capture_clk2 -source [get_ports test_clk] -divide_by 1 \
+  [get_pins {u_clock_reset.g_phase\[2\].u_phase_gate.u_icg/GCLK}]
+create_generated_clock -name capture_clk3 -source [get_ports test_clk] -divide_by 1 \
+  [get_pins {u_clock_reset.g_phase\[3\].u_phase_gate.u_icg/GCLK u_clock_reset.u_reg_phase_gate.u_icg/GCLK}]
+
+source [file join $sdc_dir dieppe_common.sdc]
+
+# Mode: test_mode 1, scan_en 0
+# Hold the root multiplexers on test_clk, and the reset synchronizers on
+# their test bypass, at the cells themselves.
+hold_test_mode [root_mux_cells] 1
+hold_test_mode [reset_bypass_cells] 1
+
+# Hold every scan flip-flop on its functional input. The change of scan_en
+# between shift and capture is timed in no mode, because it is static and
+# test_clk stays stopped for 10 ns around it.
+set scan_enables [scan_enable_pins]
+if {[llength $scan_enables]} {
+  set_case_analysis 0 $scan_enables
+}
+
+# Ports
+# Each port counts from the phase clock of its own registers. All four
+# phases have the same edges here, so a port on several counts from phase 0.
+set core_port_clock capture_clk0
+set reg_port_clock capture_clk3
+set scan_port_clocks {capture_clk0 capture_clk1 capture_clk2 capture_clk3}
+source [file join $sdc_dir dieppe_ports.sdc]
+port_delay input test_clk 0.40 [get_ports {test_mode scan_en}]
+
+# Resets
+# rst_n and reg_rst_n pass the bypassed synchronizers straight to the
+# registers. Bound them to one test_clk period.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
