@@ -69,12 +69,19 @@ module seed_load
   assign skid_valid_next = ~head_load & (skid_valid | accept);
 
   // count every accepted seed, so that the skid entries count as held
+  // The room test is made on the registered count for both outcomes of
+  // this cycle's accept, which only selects the answer, so seed_tvalid
+  // reaches the ready flop through a few gates after its 45% budget.
   logic [15:0] accepted_count;
-  logic [15:0] accepted_count_next;
-  logic [15:0] held_next;
+  logic [15:0] held;
+  logic        room_after_accept;
+  logic        room_without_accept;
+  logic        room_next;
 
-  assign accepted_count_next = accepted_count + {15'd0, accept};
-  assign held_next = accepted_count_next - seed_freed_count;
+  assign held = accepted_count - seed_freed_count;
+  assign room_without_accept = (held < RING_ENTRIES);
+  assign room_after_accept = (held < RING_ENTRIES - 16'd1);
+  assign room_next = accept ? room_after_accept : room_without_accept;
 
   // drop ready while the skid entry fills, during hold, and with 128 held
   always_ff @(posedge core_clock) begin
@@ -88,8 +95,8 @@ module seed_load
         head_valid <= skid_valid | accept;
       end
       skid_valid <= skid_valid_next;
-      accepted_count <= accepted_count_next;
-      seed_tready <= ~skid_valid_next & ~hold & (held_next < RING_ENTRIES);
+      accepted_count <= accepted_count + {15'd0, accept};
+      seed_tready <= ~skid_valid_next & ~hold & room_next;
     end
   end
 

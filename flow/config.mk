@@ -1,0 +1,63 @@
+# Dieppe-MCDI flow settings
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME = dieppe
+export DESIGN_NICKNAME = dieppe
+export PLATFORM = asap7
+
+# Sources
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+export SDC_FILE ?= $(PROJECT_DIR)/sdc/dieppe_flow.sdc
+
+# SRAM macros
+DIEPPE_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(DIEPPE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(DIEPPE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Synthesis
+# The platform defaults to the fast corner, so map at the slow one.
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_REPEATABLE_BUILD = 1
+
+# The first Vt named gives the flops and clock buffers. RVT stays for the
+# clock gate wrapper's ICGx1_ASAP7_75t_R, and ABC takes SLVT only on its
+# critical cones, which keeps it under the specification's 32% of cells.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# The stock adder map (FAx1, HAxp5) sets a slow clock on this kit. Leave the
+# adders to ABC's speed script, and skip the quick ABC pass inside synth.
+# ABC_AREA = 1 maps for delay too, but at about a third of the cells in SLVT.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# Floorplan
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.625
+export UTILIZATION_TOLERANCE = 2
+export WINDOW_CHANNEL = 14
+export MACRO_ROW_CLEARANCE = 14
+export MACRO_HALO = 4
+export CHANNEL_DENSITY = 50
+export HALO_DENSITY = 30
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+# Taps and power grid
+export MACRO_ROWS_HALO = 1
+export M7_STRAP_PITCH = 10.8
+export MESH_PITCH = 6
+export BUMP_PITCH = 50
+export BUMP_OFFSET = 25
+export BUMP_SIZE = 16
+
+# Placement
+# Spread the cells over 80% of the free area rather than a fixed density,
+# so the target follows the measured cell area.
+export PLACE_SPREAD = 0.8
