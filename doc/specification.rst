@@ -497,3 +497,14 @@ Block results
 Hold
   ``hold`` is ``bist_busy``. While it is 1 the loaders take no beat and the
   refiner starts no block.
+
+Control timing
+  ``FIELD_SIZE`` is taken when block (0, 0) of a field starts, and
+  ``INTRA_THRESHOLD`` in the cycle of each block's mode decision. The parity
+  and the ``field_start`` mark of a window are taken from its descriptor
+  when its first block starts. A seed is freed when the block that uses it
+  last starts. The vector word of a block is handed to ``vector_out`` about
+  11 cycles before its luma lines are handed to ``luma_out``, and
+  ``block_done`` pulses when the luma lines are ready. The next block starts
+  only once both result registers are free, so a stalled output stream
+  stops the refiner after at most one block.
