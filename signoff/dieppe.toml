@@ -121,3 +121,11 @@ reason = "held from the start of an access until its acknowledge, and captured i
 scheme = "qualified"
 from = ["u_reg_port.core_error", "u_reg_port.core_read_data"]
 reason = "held in the core while the acknowledge level is up, and taken on reg_clk only after the synchronized acknowledge"
+
+# Test-mode bench
+# It checks the shift-phase sequence of the RTL, which the main bench must
+# not drive because scan_en at 1 shifts the chains of the final netlist.
+[[extra_bench]]
+top = "dieppe_test_mode_tb"
+files = ["tb/dieppe_test_mode_tb.sv"]
+plusargs = ["+test=shift_phases"]

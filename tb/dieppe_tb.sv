@@ -699,6 +699,38 @@ module dieppe_tb;
     end
   end
 
+  // Each reset is released through a two-stage synchronizer, and the
+  // registers behind it still see reset at the second edge of their clock.
+  // No acknowledge, ready or valid may therefore rise at either of the first
+  // two edges after the reset port rises, even with a request waiting.
+  initial begin : register_release_monitor
+    wait (clocks_running);
+    forever begin
+      @(posedge reg_rst_n);
+      for (int count = 1; count <= 2 && reg_rst_n; count++) begin
+        @(posedge reg_clk);
+        #0.001;
+        assert (!reg_rst_n || !reg_ack)
+          else fail($sformatf("reg_ack after reg_clk edge %0d from the reg_rst_n release, with the register domain still in reset",
+                              count));
+      end
+    end
+  end
+
+  initial begin : core_release_monitor
+    wait (clocks_running);
+    forever begin
+      @(posedge rst_n);
+      for (int count = 1; count <= 2 && rst_n; count++) begin
+        @(posedge clk);
+        #0.001;
+        assert (!rst_n || !(win_tready || seed_tready || luma_tvalid || vec_valid))
+          else fail($sformatf("win_tready %b, seed_tready %b, luma_tvalid %b, vec_valid %b after clk edge %0d from the rst_n release",
+                              win_tready, seed_tready, luma_tvalid, vec_valid, count));
+      end
+    end
+  end
+
   // Accesses are posted to one driver process, which presents each one at
   // the next drive point, or at once when the test times it itself.
   bit          command_write = 1'b0;
@@ -1614,6 +1646,26 @@ module dieppe_tb;
     streams_finish();
   endtask
 
+  // Hold the first seed of each field until the descriptor of the field's
+  // second window load has been taken. The field's first block then starts
+  // with both buffers holding a descriptor, one with field_start 1 and the
+  // other with 0, and only its own buffer's flag may count. A field of one
+  // load is not held, because the next field's loads wait for its seeds.
+  task automatic hold_field_seeds(input int order [$]);
+    for (int slot = 0; slot < order.size(); slot++) begin
+      int field;
+      field = order[slot];
+      if (field_windows[field] * field_rows[field] > 1) begin
+        seed_pause_at = field_seed_start[field];
+        wait (window_slot > slot || (window_slot == slot && window_next > field_window_start[field] + LOAD_BEATS));
+        core_cycles(8);
+        note($sformatf("field %0d: seeds follow the descriptor of its second window load", field));
+        seed_pause_at = -1;
+      end
+      wait (seed_slot > slot);
+    end
+  endtask
+
   // Channels of other sizes, parities and thresholds follow one another.
   // FIELD_SIZE for a field is written while the one before it runs, and the
   // threshold only once that field's results are out, because it acts at
@@ -1636,6 +1688,9 @@ module dieppe_tb;
     window_gap_limit = 4;
     seed_gap_percent = 10;
     seed_gap_limit = 8;
+    fork
+      hold_field_seeds(order);
+    join_none
     streams_play(order, 1);
     for (int i = 1; i < order.size(); i++) begin
       wait (window_slot >= i && seed_slot >= i);
