@@ -1,0 +1,90 @@
+Dieppe-MCDI verification
+========================
+
+The RTL is held to the reference model in ``model/``, which was written from
+the specification before the RTL. The model's generator writes the test
+cases in ``tests/cases/``, and the self-checking testbench in ``tb/`` compares
+every luma beat and every vector word with them. The bench was written from
+the specification by an engineer who did not write the RTL.
+
+
+Testbench runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - ``workload``
+     - four channels, full rounds, noisy video, streams never starving; prints
+       ``FIGURE block_cycles`` (longest interval between two block results
+       from the 17th block on) and gives the activity for power
+   * - ``backpressure``
+     - every ``luma_tready`` and ``vec_ready`` pattern of two and three cycles,
+       random input gaps, every beat once and in order
+   * - ``fractions``
+     - every vertical fraction and tile-row parity, both field parities, four
+       tile rows read, vectors that the clamp cuts
+   * - ``modes``
+     - all four interpolation modes and the tie rules
+   * - ``late_window``
+     - window loads and seeds that arrive late, so the refiner waits on a
+       buffer swap
+   * - ``bist``
+     - memory BIST through the register port, the 13 signatures, register
+       access during the BIST, no stream beat taken while it runs
+   * - ``core_reset``
+     - ``rst_n`` alone in mid-traffic at the minimum length and longer, an
+       access in flight, accesses during and just after the reset
+   * - ``reg_reset``
+     - ``reg_rst_n`` alone in mid-access, the core keeps working
+   * - ``reset_offsets``
+     - each reset asserted at several offsets inside a cycle with every
+       handshake pending, none completing afterwards
+   * - ``reset_both``
+     - both resets together from random traffic, and ``rst_n`` swept across
+       every ``reg_clk`` cycle of a register access
+   * - ``registers``
+     - reset values, access types, errors, write-one-to-clear, field size
+       taking effect at the next field
+   * - ``channels``
+     - eight fields of different sizes, parities and thresholds back to back,
+       with random gaps and back-pressure
+   * - ``shift_phases`` (test-mode bench)
+     - in shift mode, core outputs move only on phase 0 and the register
+       port only on phase 3, and every shift starts on phase 0
+
+Every run checks that each domain leaves reset only after two edges of its
+own clock.
+
+
+Other checks
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - command
+   * - reference model self-checks, each shown to fail on a deliberately
+       wrong model
+     - ``python3 model/test_model.py`` (``--all-mutants``)
+   * - four-state simulation: no control output unknown after reset
+     - ``tests/xcheck/run.sh``
+   * - scan shift through every chain of the stitched netlist, each chain
+       moving only on its own phase
+     - ``tests/scan/run.sh``
+
+
+Known weaknesses
+----------------
+
+One mutant survives the mutant check: the signature register of macro 6
+clocked on the falling edge of ``clk``. Every input of that register changes
+only at rising edges, so it holds the same values half a cycle early. It
+differs only when a signature is read while a BIST runs, and the
+specification defines no value for such a read.
+
+The testbench runs only in func mode, and test-mode behaviour of the RTL
+is covered by the test-mode bench alone, which does not count at a release.
