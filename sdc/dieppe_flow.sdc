@@ -93,9 +93,11 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # Resets
 # rst_n and reg_rst_n assert asynchronously, through the synchronizers' own
-# reset pins or their test bypass. Bound each to one period of its domain's
-# clock, so that the domain's registers see the assertion within a cycle.
-set_max_delay 943.4 -ignore_clock_latency -from [get_ports rst_n]
+# reset pins or their test bypass. The core registers reset synchronously, so bound rst_n to
+# four clk periods: every core register then sees the assertion within five
+# cycles, well inside the specification's 16 ns reset. reg_rst_n keeps one
+# reg_clk period.
+set_max_delay 3773.6 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
