@@ -392,6 +392,15 @@ A core reset alone:
 After a core reset, the refiner expects the first window load and the first
 seed of a new field, and each upstream unit must restart its stream there.
 
+The ready, valid and acknowledge outputs are gated after their flip-flops
+by the asynchronously asserted reset of their domain. The assertion must
+reach the output pin within one period of the port's clock less the outside
+budget (330 ps for ``vec_valid``), so the receiver sees the output low at
+its second clock edge after the assertion at the latest. A handshake can
+therefore still complete at the first edge after an assertion and never at
+a later one. A stream beat taken at that first edge is discarded, which does
+no harm because every upstream unit restarts its stream after a core reset.
+
 A register port reset alone clears the register port and holds ``reg_ack``
 low. An access already in flight is dropped without an acknowledge. Its
 write, if it had reached the core, may or may not take effect. The core keeps
