@@ -37,6 +37,10 @@ export ABC_AREA = 0
 
 # Floorplan
 export CORE_UTILIZATION = 52
+# A trial of the full design grew from 6,964 um2 of cells after the scan
+# swap to about 8,190 after the clock tree and hold repair, with 169 um2 of
+# taps, so the core is sized for 1.18 times the swapped area.
+export CELL_AREA_GROWTH = 1.18
 export CORE_ASPECT_RATIO = 0.625
 export UTILIZATION_TOLERANCE = 2
 export WINDOW_CHANNEL = 14

@@ -44,8 +44,12 @@ set macro_area [expr { $macro_area / $dbu / $dbu }]
 puts [format "floorplan: cells %.1f um2 after scan swap (scan adds %.1f), macros %.1f um2" \
   $cell_area [expr { $scan_area / $dbu / $dbu }] $macro_area]
 
-# Size a landscape core at the target utilization
-set core_area [expr { ($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0) }]
+# Size a landscape core at the target utilization of the finished block
+# The clock tree, timing repair, hold buffers and taps add to the cells
+# after this point, so the core is sized for the grown area.
+set final_cell_area [expr { $cell_area * $::env(CELL_AREA_GROWTH) }]
+puts [format "floorplan: sizing for %.1f um2 of cells when finished" $final_cell_area]
+set core_area [expr { ($final_cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0) }]
 set core_width [expr { sqrt($core_area / $::env(CORE_ASPECT_RATIO)) }]
 set core_height [expr { $core_width * $::env(CORE_ASPECT_RATIO) }]
 set core_width [expr { round($core_width * $dbu / $site_width) * $site_width }]

@@ -67,12 +67,23 @@ foreach inst [$block getInsts] {
 }
 
 # Utilization and shape
+# Before the clock tree the cells have not grown to their finished area, so
+# the placed cells are scaled by the growth that the floorplan allows for.
 set core_area [expr { double([$core dx]) * [$core dy] }]
 set utilization [expr { 100.0 * ($cell_area + $fixed_area) / $core_area }]
+set growth $::env(CELL_AREA_GROWTH)
+foreach inst [$block getInsts] {
+  if { [string match clkbuf* [$inst getName]] } {
+    set growth 1.0
+    break
+  }
+}
+set finished [expr { 100.0 * ($cell_area * $growth + $fixed_area) / $core_area }]
 set target $::env(CORE_UTILIZATION)
 set tolerance $::env(UTILIZATION_TOLERANCE)
-verdict utilization [expr { abs($utilization - $target) <= $tolerance }] \
-  [format "%.2f%% of the core, target %s%% within %s points" $utilization $target $tolerance]
+verdict utilization [expr { abs($finished - $target) <= $tolerance }] \
+  [format "%.2f%% of the core when finished (%.2f%% now, growth %.2f), target %s%% within %s points" \
+    $finished $utilization $growth $target $tolerance]
 set aspect [expr { double([$core dy]) / [$core dx] }]
 verdict aspect_ratio [expr { abs($aspect / $::env(CORE_ASPECT_RATIO) - 1) < 0.01 }] \
   [format "core %.3f x %.3f um, %.3f:1" [microns [$core dx]] [microns [$core dy]] [expr { 1 / $aspect }]]

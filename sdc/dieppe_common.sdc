@@ -75,7 +75,7 @@ proc hold_test_mode {cells value} {
 
 # Find the cells of both root multiplexers
 proc root_mux_cells {} {
-  set outputs [get_pins -of_objects [get_nets *root_mux.mux_out] -filter "direction == output"]
+  set outputs [get_pins -of_objects [get_nets {u_clock_reset.u_core_root_mux.mux_out u_clock_reset.u_reg_root_mux.mux_out}] -filter "direction == output"]
   if {[llength $outputs] != 2} {
     error "root_mux_cells: [llength $outputs] root multiplexer outputs, not 2"
   }

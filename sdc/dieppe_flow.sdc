@@ -39,7 +39,7 @@ set_load 10 [all_outputs]
 # test_mode selects the root clocks, and changes only with the clocks
 # stopped. Drop the gating checks inferred where it meets a clock, or hold
 # repair would pad test_mode by a whole clock phase.
-set root_mux_outputs [get_pins -of_objects [get_nets *root_mux.mux_out] -filter "direction == output"]
+set root_mux_outputs [get_pins -of_objects [get_nets {u_clock_reset.u_core_root_mux.mux_out u_clock_reset.u_reg_root_mux.mux_out}] -filter "direction == output"]
 set_disable_inferred_clock_gating [get_fanin -to $root_mux_outputs -flat -only_cells]
 
 # Port delays
