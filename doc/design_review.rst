@@ -57,7 +57,10 @@ First review
      - medium
      - Every ready, valid and acknowledge output is gated after its
        flip-flop by the asynchronously asserted reset of its domain, with
-       that path bounded by ``set_max_delay``.
+       that path bounded by ``set_max_delay``. The east outputs take their
+       gate from a reset synchronizer of their own, placed at the east
+       edge, because the path from the west ``rst_n`` pin through the core's
+       reset tree missed its bound by 151 ps at placement.
      - bench ``reset_offsets``
    * - R6
      - Sign-off adds the stated macro power to the Liberty's own, so the

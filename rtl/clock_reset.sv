@@ -10,6 +10,7 @@ module clock_reset (
   output logic [3:0] core_clock,
   output logic       reg_clock,
   output logic       core_reset_n,
+  output logic       east_reset_n,
   output logic       reg_reset_n
 );
 
@@ -75,6 +76,19 @@ module clock_reset (
     .reset_n_in  (rst_n),
     .test_mode   (test_mode),
     .reset_n_out (core_reset_n)
+  );
+
+  // Synchronize the core reset again for the east outputs
+  // luma_tvalid and vec_valid must drop within 330 ps of rst_n, across the
+  // die from its west pin. This synchronizer drives only their two gates,
+  // so it is placed at the east edge, away from the core's reset tree. It
+  // may release a cycle apart from the core's, which does no harm because
+  // neither valid can rise within many cycles of a release.
+  reset_synchronizer u_east_reset_sync (
+    .clock       (core_root_clock),
+    .reset_n_in  (rst_n),
+    .test_mode   (test_mode),
+    .reset_n_out (east_reset_n)
   );
 
   reset_synchronizer u_reg_reset_sync (

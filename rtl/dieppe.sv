@@ -48,6 +48,7 @@ module dieppe
   logic [3:0] core_clock;
   logic       reg_clock;
   logic       core_reset_n;
+  logic       east_reset_n;
   logic       reg_reset_n;
 
   clock_reset u_clock_reset (
@@ -61,6 +62,7 @@ module dieppe
     .core_clock   (core_clock),
     .reg_clock    (reg_clock),
     .core_reset_n (core_reset_n),
+    .east_reset_n (east_reset_n),
     .reg_reset_n  (reg_reset_n)
   );
 
@@ -297,7 +299,7 @@ module dieppe
     .luma_tuser   (luma_tuser)
   );
 
-  assign luma_tvalid = luma_tvalid_q & core_reset_n;
+  assign luma_tvalid = luma_tvalid_q & east_reset_n;
 
   vector_out u_vector_out (
     .core_clock   (core_clock[0]),
@@ -311,7 +313,7 @@ module dieppe
     .vec_ready    (vec_ready)
   );
 
-  assign vec_valid = vec_valid_q & core_reset_n;
+  assign vec_valid = vec_valid_q & east_reset_n;
 
   // window macros: index 4f + 2b + k
   // A write wins the port. window_load writes only a buffer that is not
