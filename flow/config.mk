@@ -23,6 +23,11 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_REPEATABLE_BUILD = 1
 
+# Keep the east outputs' reset synchronizer as a module of its own. It is
+# equal to the core's, and flat synthesis would merge the two. The front end
+# names each instance's module after its path.
+export SYNTH_KEEP_MODULES = reset_synchronizer$$dieppe.u_clock_reset.u_east_reset_sync
+
 # The first Vt named gives the flops and clock buffers. RVT stays for the
 # clock gate wrapper's ICGx1_ASAP7_75t_R, and ABC takes SLVT only on its
 # critical cones, which keeps it under the specification's 32% of cells.
