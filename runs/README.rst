@@ -53,3 +53,36 @@ standard cells without macros (13,703.7 um2).
      - 0 (global route)
      -
      - `placement.rst`
+   * - P4
+     - de1f896, core sized for the finished area
+     - detailed placement
+     - 52,519
+     - 7,180
+     - -152
+     - -501
+     -
+     - 0 (global route)
+     -
+     - `placement.rst`
+   * - P5
+     - 8fa2721
+     - detailed placement
+     - 52,597
+     - 7,155
+     - -120
+     - -465
+     -
+     - 0 (global route)
+     -
+     - `placement.rst`
+   * - C1
+     - de1f896
+     - timing repair after the clock tree
+     - 56,782
+     - 7,648
+     - -391
+     - -1,031
+     - -77 (SS), -51 (FF)
+     -
+     -
+     - `clock_tree.rst`

@@ -61,5 +61,64 @@ outcomes of the cycle's accept, so ``seed_tvalid`` only selects the answer
 of the synchronizer and to repair after the clock tree, where no setup
 repair has yet been run. The register paths are left to that repair.
 
-Not run on these databases: hold, clock tree, routing and every sign-off
-check beyond the early one.
+Run P4
+------
+
+The clock tree alone took the utilization of P3 from 52.7% to 53.3%, and a
+trial with hold repair reached 55.3%, so the floorplan now sizes the core
+for 1.18 times the cell area after the scan swap. P4 ran from a clean
+clone: 51,411 cells after synthesis, a core of 260.2 x 162.5 um, 49.8% at
+placement, which the placement check projects to 52.6% when finished.
+
+The seed path was gone, and the reset gating of the east outputs led::
+
+  Startpoint: rst_n (input port)
+  Endpoint: vec_valid (output port clocked by clk)
+     2    1.5   19.4   51.8  128.5 v input62/Y (BUFx2_ASAP7_75t_L)
+     1    0.7   22.7   74.5  203.1 ^ u_clock_reset.u_core_reset_sync.stage2$_DFF_PN0_/QN
+     ...
+     2   15.8   27.8   56.4  354.3 v place8161/Y (BUFx6f_ASAP7_75t_L)
+     1    3.6   28.0   74.9  429.3 v _91424_/Y (AND2x2_ASAP7_75t_R)
+                             330.2   data required time
+                            -151.2   slack (VIOLATED)
+
+``luma_tvalid`` missed by 142 ps the same way. Both gates hung on the
+core's reset tree, which runs from the synchronizer near the west pin. A
+second synchronizer of ``rst_n`` now drives only the two east gates. Flat
+synthesis merged it with the core's at first (the path still started at
+``u_core_reset_sync``), so its module is kept whole in synthesis.
+
+Run P5
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - P4 slack (ps)
+     - P5 slack (ps)
+   * - ``vec_valid``, bound from ``rst_n``
+     - -151
+     - -119
+   * - ``luma_tvalid``, bound from ``rst_n``
+     - -142
+     - -4
+   * - ``vec_valid``, from the synchronizer's clock
+     - -38
+     - -22
+   * - worst register to register
+     - -35
+     - -27
+
+The east synchronizer is still placed about 100 um from the east pins, and
+the ``rst_n`` pin drives 21 fF of wire before its input buffer. Both are
+left to the clock-tree stage's timing repair and to placement guidance for
+the synchronizer, which is not written yet. The register paths in
+``window_fetch`` and ``interpolator`` miss by up to 27 ps before any setup
+repair, which the flow runs only after the clock tree.
+
+The placed WNS of -120 ps is outside the 5% of the period (-47 ps) that the
+trial netlist aimed at, and the reset gating of ``vec_valid`` is its cause.
+
+Not run on these databases: hold, the clock tree, routing and every
+sign-off check beyond the early one.

@@ -1,0 +1,66 @@
+First clock tree and timing repair
+==================================
+
+Run C1 took the placed design of the growth-sized floorplan through the
+project's clock-tree stage and one round of setup and hold repair at the
+slow and fast corners, on the flow SDC. It is the first run after the
+placement and not a finished one.
+
+Clock tree
+----------
+
+The tree builder ran on each of the four phase nets behind the phase gates.
+At the slow corner the phases arrived at 566 to 574 ps with 42 to 86 ps of
+skew within a phase, and at the fast corner at 315 to 320 ps::
+
+  slow_phase0_latency_ps   566.3
+  slow_phase0_skew_ps      86.3
+  fast_phase0_latency_ps   315.3
+  clock_slew_slow_ps       123.7
+  clock_slew_over          69
+
+69 of the 6,797 clock pins had more than 60 ps of slew at the slow corner.
+The sign-off limit of 60 ps applies at the typical corner, which this run
+did not measure.
+
+Repair
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after the tree
+     - after repair
+   * - slow setup WNS (ps)
+     - -690
+     - -391
+   * - slow hold WNS (ps)
+     - -696
+     - -77
+   * - fast setup WNS (ps)
+     - -272
+     - -52
+   * - fast hold WNS (ps)
+     - -399
+     - -51
+   * - hold buffers
+     -
+     - 2,887 (2.75% of the cell area)
+   * - utilization
+     - 53.2%
+     - 50.9%
+
+The setup repair stopped on ``u_reg_port.reg_rdata[13]/SI``, a scan link
+from a core register of phase 3 into a register of the register domain.
+The flow SDC leaves ``scan_en`` free, so it times that link as a crossing
+from ``clk`` to ``reg_clk`` under the 750 ps bound of the crossings, although
+it is used only in shift, where both registers run on phase 3 of
+``test_clk``. The sign-off func SDC holds the scan enables at 0 and does
+not time it. The flow SDC must exempt the scan links from the crossing
+bound, with that reason, before the next run.
+
+The reset gating path to ``vec_valid`` was at -32 ps after repair, on the
+RTL before the east synchronizer.
+
+Not run: routing, extraction and every sign-off check on a routed design.
