@@ -1,10 +1,11 @@
 First clock tree and timing repair
 ==================================
 
-Run C1 took the placed design of the growth-sized floorplan through the
-project's clock-tree stage and one round of setup and hold repair at the
-slow and fast corners, on the flow SDC. It is the first run after the
-placement and not a finished one.
+Run C1 is the first pass of the project's clock-tree stage and of one
+round of setup and hold repair at the slow and fast corners, on the flow
+SDC. The tree figures below come from the tree on the P3 placement, and the
+repair figures from the tree and repair on the growth-sized floorplan of
+P4. Neither is a finished run.
 
 Clock tree
 ----------
@@ -32,7 +33,7 @@ Repair
    * - figure
      - after the tree
      - after repair
-   * - slow setup WNS (ps)
+   * - slow setup WNS (ps), P3 floorplan after the tree
      - -690
      - -391
    * - slow hold WNS (ps)
@@ -48,8 +49,8 @@ Repair
      -
      - 2,887 (2.75% of the cell area)
    * - utilization
-     - 53.2%
-     - 50.9%
+     - 53.2% (P3 floorplan)
+     - 50.9% (P4 floorplan)
 
 The setup repair stopped on ``u_reg_port.reg_rdata[13]/SI``, a scan link
 from a core register of phase 3 into a register of the register domain.
