@@ -16,24 +16,25 @@ The picture shows the placed block: the eight window macros along the north
 edge in facing pairs, the two stripe macros at the east end, and the seed
 and vector macros on the south side.
 
-**The design is not signed off.** The table gives each target of the
+**The design is not signed off.** No routed layout exists yet. The table gives each target of the
 specification against the latest measured figure and the run that gave it
 (runs are listed in `runs/README.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| block interval, four channels, 16 lanes | at most 112 cycles | 108 cycles | bench `workload`, commit c3a6cf3 |
-| cells (planned 50,000, ceiling 100,000) | at most 100,000 | 51,006 after synthesis | P3 |
-| setup at SS, 0.63 V, 100 C, all modes | no negative slack | -178 ps at placement, ideal clocks, func SDC of the flow | P3 |
-| hold at SS and FF, all modes | no negative slack | not yet measured (no clock tree) | |
-| static IR, each rail | 3% at 1.25 times peak | not yet measured | |
-| SLVT share of cells | at most 32% | 15.5% after synthesis | P3 |
-| hold buffer area | under 10% of cell area | not yet measured | |
-| utilization | 52% | 52.9% at detailed placement | P3 |
-| aspect ratio | 1.6:1 | 1.599:1 (core 252.18 x 157.68 um) | P3 |
-| scan chains | 16, four per phase, within 5% | 16 chains of 423 to 424 flops | P3 |
-| port budgets (win, seed, luma, vec, reg) | 40, 45, 50, 65, 40% outside | constrained; not yet met (see below) | P3 |
+| block interval, four channels, 16 lanes | at most 112 cycles | 108 cycles | bench `workload`, commit 8fa2721 |
+| cells (planned 50,000, ceiling 100,000) | at most 100,000 | 50,799 after synthesis | P5 |
+| setup at SS, 0.63 V, 100 C, all modes | no negative slack | -120 ps at placement (ideal clocks, flow SDC); -391 ps after the first clock tree and repair | P5, C1 |
+| hold at SS and FF, all modes | no negative slack | -77 ps (SS), -51 ps (FF) after the first repair | C1 |
+| static IR, each rail, 1.25 times peak | 3% (18.9 mV) | shift mode 6.3 mV on a trial database taken to global route; functional not measured | own script, not a final run |
+| SLVT share of cells | at most 32% | 10.7% at placement | P5 |
+| hold buffer area | under 10% of cell area | 2.75% after the first repair | C1 |
+| utilization | 52% | 49.9% at placement, sized for 52% when finished | P5 |
+| aspect ratio | 1.6:1 | 1.601:1 (core 260.2 x 162.5 um in P4) | P4 |
+| scan chains | 16, four per phase, within 5% | 16 chains of 423 to 424 flops | P5 |
+| port budgets (win, seed, luma, vec, reg) | 40, 45, 50, 65, 40% outside | constrained in every mode; `vec_valid`'s reset gating misses by 119 ps at placement | P5 |
 | memory BIST | expected signature | all 13 signatures as expected (RTL) | bench `bist` |
+| routing, DRC, LVS, extracted timing | clean | not yet run | |
 
 What is open, with figures, is listed in `signoff/pending`.
 
