@@ -100,10 +100,54 @@ $(DIGESTS)/3_place.sha: $(RESULTS)/3_2_resize.odb FORCE
 $(RESULTS)/3_place.odb: $(DIGESTS)/3_place.sha
 	$(call stage,flow/detail_place.tcl,3_3_detail_place)
 
-.PHONY: synth floorplan place
+# Clock tree
+$(DIGESTS)/4_1_cts.sha: $(RESULTS)/3_place.odb FORCE
+	$(call digest,$< flow/clock_tree.tcl flow/corners.tcl flow/stage.tcl flow/config.mk $(SDC_FILE))
+
+$(RESULTS)/4_1_cts.odb: $(DIGESTS)/4_1_cts.sha
+	$(call stage,flow/clock_tree.tcl,4_1_cts)
+
+# Timing repair at both corners
+$(DIGESTS)/4_cts.sha: $(RESULTS)/4_1_cts.odb FORCE
+	$(call digest,$< flow/repair_timing.tcl flow/corners.tcl flow/stage.tcl flow/config.mk $(SDC_FILE))
+
+$(RESULTS)/4_cts.odb: $(DIGESTS)/4_cts.sha
+	$(call stage,flow/repair_timing.tcl,4_2_repair_timing)
+
+# Global route
+$(DIGESTS)/5_1_grt.sha: $(RESULTS)/4_cts.odb FORCE
+	$(call digest,$< flow/global_route.tcl flow/corners.tcl flow/stage.tcl flow/config.mk $(SDC_FILE))
+
+$(RESULTS)/5_1_grt.odb: $(DIGESTS)/5_1_grt.sha
+	$(call stage,flow/global_route.tcl,5_1_global_route)
+
+# Detailed route
+$(DIGESTS)/5_2_route.sha: $(RESULTS)/5_1_grt.odb FORCE
+	$(call digest,$< flow/detail_route.tcl flow/corners.tcl flow/stage.tcl flow/config.mk $(SDC_FILE))
+
+$(RESULTS)/5_2_route.odb: $(DIGESTS)/5_2_route.sha
+	$(call stage,flow/detail_route.tcl,5_2_detail_route)
+
+# Fill and final views
+$(DIGESTS)/6_final.sha: $(RESULTS)/5_2_route.odb FORCE
+	$(call digest,$< flow/finish.tcl flow/corners.tcl flow/stage.tcl flow/config.mk $(SDC_FILE))
+
+$(RESULTS)/6_final.odb: $(DIGESTS)/6_final.sha
+	$(call stage,flow/finish.tcl,6_finish)
+
+# Stream the final layout
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) GDS_ALLOW_EMPTY="fakeram.*" do-gds
+
+.PHONY: synth floorplan place cts repair route final gds
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_1_cts.odb
+repair: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_2_route.odb
+final: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
 
 # Checks
 CHECK_ODB ?= $(RESULTS)/3_1_scan_stitch.odb
@@ -123,13 +167,48 @@ ci: ci-flow check-floorplan
 	python3 model/test_model.py
 	tests/xcheck/run.sh
 	signoff run signoff/dieppe.toml --only lock,design,bench,mutants --out build/signoff/ci
+	$(MAKE) --no-print-directory macros
 	signoff run signoff/dieppe.toml --early $(RESULTS)/3_1_scan_stitch.odb --out build/signoff/ci.early
 
-# Later stages
-.PHONY: cts route final gds signoff
-cts route final gds signoff:
-	@echo "make: $@ is not built yet"
-	@exit 1
+# Macro Liberty without power, for the IR check
+DIEPPE_MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_128x64
+MACRO_LIBS := $(foreach macro,$(DIEPPE_MACROS),build/macros/$(macro).lib)
+
+build/macros/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/strip_macro_power.tcl
+	tclsh scripts/strip_macro_power.tcl $< $@
+
+.PHONY: macros
+macros: $(MACRO_LIBS)
+
+# Compare the sign-off feed points with the final die's
+.PHONY: check-power-sources
+check-power-sources: power-sources
+	python3 -c "import sys, tomllib; \
+	built = tomllib.load(open('$(REPORTS)/power_sources.toml', 'rb'))['power']; \
+	named = tomllib.load(open('signoff/dieppe.toml', 'rb'))['power']['sources']; \
+	same = {net: built['sources.' + net] if 'sources.' + net in built else built['sources'][net] for net in named} == named; \
+	print('power sources: ' + ('match the final die' if same else 'differ from the final die, update [power] in signoff/dieppe.toml from $(REPORTS)/power_sources.toml')); \
+	sys.exit(0 if same else 1)"
+
+# Sign-off
+# Every check runs, and the target fails at the end if any of them failed.
+SIGNOFF_OUT := build/signoff/full
+METRICS_OUT := build/metrics
+
+.PHONY: signoff
+signoff: $(RESULTS)/6_final.gds $(MACRO_LIBS) check-power-sources
+	status=0; \
+	signoff run signoff/dieppe.toml --out $(SIGNOFF_OUT) || status=1; \
+	tests/scan/run.sh $(RESULTS)/6_final.v $(RESULTS)/3_1_scan_chains.json || status=1; \
+	python3 scripts/metrics/utilization.py $(RESULTS)/6_final.odb || status=1; \
+	python3 scripts/metrics/vt_share.py $(RESULTS)/6_final.odb || status=1; \
+	python3 scripts/metrics/hold_buffers.py $(RESULTS)/6_final.odb || status=1; \
+	python3 scripts/metrics/chain_balance.py $(RESULTS)/3_1_scan_chains.json || status=1; \
+	python3 scripts/metrics/clock_tree.py $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics/slow.spef || status=1; \
+	python3 scripts/ir/shift_ir.py $(RESULTS)/6_final.v $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics/slow.spef \
+	  --signoff-report $(SIGNOFF_OUT)/report.json || status=1; \
+	echo "make: signoff $$( [ $$status = 0 ] && echo passed || echo failed )"; \
+	exit $$status
 
 .PHONY: clean
 clean:

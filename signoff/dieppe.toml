@@ -69,16 +69,17 @@ sources.VSS = [
   ["M9", 93.660, 50.000], ["M9", 99.660, 50.000], ["M9", 105.660, 50.000],
   ["M9", 141.660, 50.000], ["M9", 147.660, 50.000], ["M9", 153.660, 50.000],
   ["M9", 195.660, 50.000], ["M9", 201.660, 50.000], ["M9", 207.660, 50.000],
-  ["M9", 243.660, 50.000], ["M9", 249.660, 50.000], ["M9", 45.660, 100.000],
-  ["M9", 51.660, 100.000], ["M9", 57.660, 100.000], ["M9", 93.660, 100.000],
-  ["M9", 99.660, 100.000], ["M9", 105.660, 100.000], ["M9", 141.660, 100.000],
-  ["M9", 147.660, 100.000], ["M9", 153.660, 100.000], ["M9", 195.660, 100.000],
-  ["M9", 201.660, 100.000], ["M9", 207.660, 100.000], ["M9", 243.660, 100.000],
-  ["M9", 249.660, 100.000], ["M9", 45.660, 150.000], ["M9", 51.660, 150.000],
-  ["M9", 57.660, 150.000], ["M9", 93.660, 150.000], ["M9", 99.660, 150.000],
-  ["M9", 105.660, 150.000], ["M9", 141.660, 150.000], ["M9", 147.660, 150.000],
-  ["M9", 153.660, 150.000], ["M9", 195.660, 150.000], ["M9", 201.660, 150.000],
-  ["M9", 207.660, 150.000], ["M9", 243.660, 150.000], ["M9", 249.660, 150.000],
+  ["M9", 243.660, 50.000], ["M9", 249.660, 50.000], ["M9", 255.660, 50.000],
+  ["M9", 45.660, 100.000], ["M9", 51.660, 100.000], ["M9", 57.660, 100.000],
+  ["M9", 93.660, 100.000], ["M9", 99.660, 100.000], ["M9", 105.660, 100.000],
+  ["M9", 141.660, 100.000], ["M9", 147.660, 100.000], ["M9", 153.660, 100.000],
+  ["M9", 195.660, 100.000], ["M9", 201.660, 100.000], ["M9", 207.660, 100.000],
+  ["M9", 243.660, 100.000], ["M9", 249.660, 100.000], ["M9", 255.660, 100.000],
+  ["M9", 45.660, 150.000], ["M9", 51.660, 150.000], ["M9", 57.660, 150.000],
+  ["M9", 93.660, 150.000], ["M9", 99.660, 150.000], ["M9", 105.660, 150.000],
+  ["M9", 141.660, 150.000], ["M9", 147.660, 150.000], ["M9", 153.660, 150.000],
+  ["M9", 195.660, 150.000], ["M9", 201.660, 150.000], ["M9", 207.660, 150.000],
+  ["M9", 243.660, 150.000], ["M9", 249.660, 150.000], ["M9", 255.660, 150.000],
 ]
 
 # Scan

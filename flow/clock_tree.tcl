@@ -1,0 +1,535 @@
+# Clock tree
+
+source [file dirname [info script]]/corners.tcl
+read_corner_stage 3_place.odb 0
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# List the clock pins that one pin feeds, through buffers, inverters and
+# unit clock gates
+proc tree_sinks { iterm } {
+  set master [[$iterm getInst] getMaster]
+  if { [$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]]) } {
+    return [list $iterm]
+  }
+  set sinks {}
+  foreach output [[$iterm getInst] getITerms] {
+    if { [$output getIoType] == "OUTPUT" && [$output getNet] != "NULL" } {
+      lappend sinks {*}[net_sinks [$output getNet]]
+    }
+  }
+  return $sinks
+}
+
+proc net_sinks { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] == "INPUT" && [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
+      lappend sinks {*}[tree_sinks $iterm]
+    }
+  }
+  return $sinks
+}
+
+proc pin_name { iterm } {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Average the location of a list of pins
+proc centroid { iterms } {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  set count [llength $iterms]
+  return [list [expr { round($sum_x / $count) }] [expr { round($sum_y / $count) }]]
+}
+
+# List the nets of a tree below one net, through buffers and inverters
+proc buffer_nets { net } {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if { [$iterm getIoType] != "INPUT" || ![regexp {^(BUF|INV)} $master] } {
+      continue
+    }
+    set output [[$iterm getInst] findITerm Y]
+    if { [$output getNet] != "NULL" } {
+      lappend nets {*}[buffer_nets [$output getNet]]
+    }
+  }
+  return $nets
+}
+
+proc driver_inst { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] == "OUTPUT" } {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Find the phase gates, the register domain gate and the root multiplexers
+set gates {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  if { [regexp {^u_clock_reset\.g_phase\\?\[(\d)\\?\]\.u_phase_gate\.} $name -> phase] } {
+    dict set gates phase$phase $inst
+  } elseif { [string match u_clock_reset.u_reg_phase_gate.* $name] } {
+    dict set gates register $inst
+  }
+}
+if { [dict size $gates] != 5 } {
+  utl::error FLW 501 "expected four phase gates and a register domain gate"
+}
+set core_root [driver_inst [$block findNet u_clock_reset.u_core_root_mux.mux_out]]
+set register_root [driver_inst [$block findNet u_clock_reset.u_reg_root_mux.mux_out]]
+if { $core_root == "NULL" || $register_root == "NULL" } {
+  utl::error FLW 502 "no driver on the root multiplexer outputs"
+}
+
+# Find the reset synchronizer stages on the roots
+set synchronizers {}
+foreach inst [$block getInsts] {
+  if { [regexp {^u_clock_reset\.u_(\w+)_reset_sync\W+stage[12]} [$inst getName] -> domain]
+       && [string match DFFASR* [[$inst getMaster] getName]] } {
+    dict lappend synchronizers ${domain}_reset [$inst findITerm CLK]
+  }
+}
+dict for {key pins} $synchronizers {
+  if { [llength $pins] != 2 } {
+    utl::error FLW 503 "$key has [llength $pins] synchronizer stages, expected 2"
+  }
+}
+puts "cts: reset synchronizers [dict keys $synchronizers]"
+
+# Take the SRAM clock pins off the tree
+# The tree builder would put the macros on a tree of their own, clocked
+# well before the registers. They are hung on the register tree below.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set iterm [$inst findITerm clk]
+    dict set macro_clocks [$inst getName] [$iterm getNet]
+    $iterm disconnect
+  }
+}
+puts "cts: took [dict size $macro_clocks] SRAM clock pins off the tree"
+
+# Place each gate at the centre of its registers, and the core root
+# between the four phase gates, so that every phase tree starts in the
+# middle of its own region
+set phase_centres {}
+dict for {key gate} $gates {
+  set sinks [net_sinks [[$gate findITerm GCLK] getNet]]
+  lassign [centroid $sinks] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  if { $key != "register" } {
+    lappend phase_centres $x $y
+  }
+  puts [format "cts: %-8s gate at %7.2f %7.2f for %d sinks" $key [expr { double($x) / $dbu }] [expr { double($y) / $dbu }] [llength $sinks]]
+}
+set x [expr { round(([lindex $phase_centres 0] + [lindex $phase_centres 2] + [lindex $phase_centres 4] + [lindex $phase_centres 6]) / 4.0) }]
+set y [expr { round(([lindex $phase_centres 1] + [lindex $phase_centres 3] + [lindex $phase_centres 5] + [lindex $phase_centres 7]) / 4.0) }]
+$core_root setLocation $x $y
+$core_root setPlacementStatus PLACED
+set register_box [[dict get $gates register] getBBox]
+$register_root setLocation [$register_box xMin] [$register_box yMax]
+$register_root setPlacementStatus PLACED
+detailed_placement
+
+# Estimate clock wires on M5
+# The platform's default clock wire is 51 ohm/um, far above M5's 19, which
+# would make the builder insert buffers the routed tree does not need.
+set_wire_rc -clock -layer M5
+
+# Build the trees
+# The clock slew limit is 60 ps at the typical corner. The builder is held
+# to 50 ps here and the clusters kept small, so the slow corner stays near it.
+set_max_transition 50 -clock_path [all_clocks]
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 35 \
+  -balance_levels \
+  -apply_ndr none \
+  -repair_clock_nets
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Group the sinks by the pin that the balancing delays
+set groups {}
+dict for {key gate} $gates {
+  dict set groups $key [list [$gate findITerm CLK] [net_sinks [[$gate findITerm GCLK] getNet]]]
+}
+# Join each synchronizer's two stages on one leaf, so that they share the
+# delay buffers added below
+dict for {key pins} $synchronizers {
+  lassign $pins first second
+  if { [$first getNet] != [$second getNet] } {
+    set net [$second getNet]
+    $first disconnect
+    $first connect $net
+  }
+  dict set groups $key [list $pins $pins]
+}
+dict for {key group} $groups {
+  puts "cts: $key clocks [llength [lindex $group 1]] pins"
+}
+estimate_parasitics -placement
+
+# Read the latency of a clock pin at one corner in ps
+proc latency { iterm clock corner } {
+  set pin [sta::find_pin [pin_name $iterm]]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if { ![dict exists $found $clock $corner] } {
+    return {}
+  }
+  return [expr { 1e12 * [dict get $found $clock $corner] }]
+}
+
+proc mean_latency { sinks clock corner } {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach iterm $sinks {
+    set value [latency $iterm $clock $corner]
+    if { $value != {} } {
+      set total [expr { $total + $value }]
+      incr count
+    }
+  }
+  return [expr { $count ? $total / $count : 0.0 }]
+}
+
+# Clock that a group is balanced on
+# test_clk reaches every group, and clk all but the register domain.
+proc group_clock { key } {
+  return [expr { $key in {register reg_reset} ? "test_clk" : "clk" }]
+}
+
+# Balance the phases and the synchronizers
+# In func mode the four phases carry the same clk, so their skew is real
+# skew. The reset synchronizers sit on the roots, ahead of the phase gates,
+# yet launch into the ready and valid ports, which the specification's
+# port budgets count from the registers' mean arrival. Every group is
+# brought up to the latest phase by delay buffers ahead of its clock pin,
+# the register domain on test_clk, which it shares with the core in test.
+# Each BUFx4 adds about 25 ps, so a group within 15 ps is left as it is.
+set delay_cell BUFx4_ASAP7_75t_L
+# Add delay buffers until every group is within 15 ps of its target
+proc balance_groups { groups } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set delay_cell BUFx4_ASAP7_75t_L
+  set step 25.0
+  set tolerance [expr { 0.6 * $step }]
+  for { set round 0 } { $round < 20 } { incr round } {
+    set targets {}
+    foreach clock {clk test_clk} {
+      dict set targets $clock [tcl::mathfunc::max {*}[lmap key {phase0 phase1 phase2 phase3} {
+        mean_latency [lindex [dict get $groups $key] 1] $clock slow }]]
+    }
+    set inserted 0
+    dict for {key group} $groups {
+      set clock [group_clock $key]
+      set early [expr { [dict get $targets $clock] - [mean_latency [lindex $group 1] $clock slow] }]
+      if { $early < $tolerance } {
+        continue
+      }
+      set pins [lindex $group 0]
+      lassign [centroid $pins] x y
+      set count [expr { max(1, int($early / $step)) }]
+      for { set index 0 } { $index < $count } { incr index } {
+        set name "clock_delay_${key}_[clock clicks]"
+        insert_buffer -buffer_cell $delay_cell -load_pins [lmap iterm $pins { sta::find_pin [pin_name $iterm] }] \
+          -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+          -buffer_name $name -net_name ${name}_net
+      }
+      puts [format "cts: %-10s %6.1f ps early on %s, added %d delay buffers" $key $early $clock $count]
+      incr inserted
+    }
+    if { !$inserted } {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
+
+balance_groups $groups
+
+# Hang the SRAM clock pins on the phase 0 tree
+# The macros' inputs need about 50 ps of hold. Each macro takes buffers of
+# its own from the tree net whose arrival puts its clock pin about 50 ps
+# ahead of the phase 0 registers, so that skew rather than hold buffers
+# covers it.
+set phase0_sinks [lindex [dict get $groups phase0] 1]
+set target [expr { [mean_latency $phase0_sinks clk slow] - 50.0 }]
+set phase0_gate [dict get $gates phase0]
+set phase0_nets {}
+sta::worst_slack_cmd max
+foreach net [buffer_nets [[$phase0_gate findITerm GCLK] getNet]] {
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] == "OUTPUT" } {
+      lappend phase0_nets [list $net $iterm [latency $iterm clk slow]]
+    }
+  }
+}
+puts [format "cts: SRAM clock target %.1f ps at slow, %d phase 0 tree nets to choose from" $target [llength $phase0_nets]]
+
+# Build a chain of buffers from a tree net to a macro's clock pin, one in
+# every 100 um, the last one just outside the macro beside its pin
+proc hang_macro { inst net start_x start_y count } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set clock_pin [$inst findITerm clk]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set box [$inst getBBox]
+  set end_x [expr { [$inst getOrient] == "MY" ? [$box xMax] + 500 : [$box xMin] - 1500 }]
+  set name "sram_clock_[regsub -all {\W+} [$inst getName] _]"
+  set from $net
+  set chain {}
+  for { set index 1 } { $index <= $count } { incr index } {
+    set master [expr { $index == $count ? "BUFx12_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L" }]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_$index]
+    set buffer_net [odb::dbNet_create $block ${name}_${index}_net]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $from
+    [$buffer findITerm Y] connect $buffer_net
+    set x [expr { $start_x + ($end_x - $start_x) * $index / $count }]
+    set y [expr { $start_y + ($pin_y - $start_y) * $index / $count }]
+    $buffer setLocation [expr { max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], $x)) }] \
+      [expr { max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], $y)) }]
+    $buffer setPlacementStatus PLACED
+    lappend chain $buffer
+    set from $buffer_net
+  }
+  $clock_pin connect $from
+  return $chain
+}
+
+# Remove a macro's buffer chain and leave its clock pin free
+proc unhang_macro { inst chain } {
+  [$inst findITerm clk] disconnect
+  foreach buffer $chain {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
+# Pick the tree net whose arrival, with the chain's estimated delay and the
+# correction from an earlier try, best meets the target
+proc pick_net { inst candidates target correction } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+  set best {}
+  foreach entry $candidates {
+    lassign $entry net driver arrival
+    if { $arrival == {} } {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set distance [expr { double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu }]
+    set count [expr { 1 + int($distance / 100.0) }]
+    set estimate [expr { $arrival + 25.0 * $count + 0.1 * $distance + $correction }]
+    set cost [expr { abs($estimate - $target) }]
+    if { $best == {} || $cost < [lindex $best 0] } {
+      set best [list $cost $net $x $y $count $estimate $distance]
+    }
+  }
+  if { $best == {} } {
+    utl::error FLW 504 "no phase 0 tree net has a clock arrival for [$inst getName]"
+  }
+  return [lrange $best 1 end]
+}
+
+# Hang every macro, then correct each by the error that the first try shows
+set chains {}
+set estimates {}
+dict for {name old_net} $macro_clocks {
+  set inst [$block findInst $name]
+  lassign [pick_net $inst $phase0_nets $target 0.0] net x y count estimate distance
+  dict set chains $name [hang_macro $inst $net $x $y $count]
+  dict set estimates $name $estimate
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+dict for {name old_net} $macro_clocks {
+  set inst [$block findInst $name]
+  set correction [expr { [latency [$inst findITerm clk] clk slow] - [dict get $estimates $name] }]
+  unhang_macro $inst [dict get $chains $name]
+  lassign [pick_net $inst $phase0_nets $target $correction] net x y count estimate distance
+  dict set chains $name [hang_macro $inst $net $x $y $count]
+  puts [format "cts: %-52s on %-28s %6.1f um away, %d buffers, %+.1f ps corrected" \
+    $name [$net getName] $distance $count $correction]
+}
+
+# Balance again, since the SRAM chains load the phase 0 tree
+estimate_parasitics -placement
+balance_groups $groups
+
+# Connect the supplies of new cells and legalize them
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Upsize the drivers of clock pins whose slew is over 50 ps at slow
+set stronger {
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R
+  ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R
+  ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R
+  ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+}
+for { set round 0 } { $round < 3 } { incr round } {
+  sta::worst_slack_cmd max
+  set upsized {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if { [get_property $pin slew_max] <= 50.0 } {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [[$inst getMaster] getName]
+    if { [dict exists $stronger $master] && $inst ni $upsized } {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+      lappend upsized $inst
+    }
+  }
+  puts "cts: upsized [llength $upsized] clock drivers for slew"
+  if { ![llength $upsized] } {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Buffer the far sinks that are still over 50 ps
+# These are the registers in the macro channels, which the builder reaches
+# from clusters outside. Each group of them on one net takes a buffer of its
+# own at its centre.
+sta::worst_slack_cmd max
+set far {}
+foreach pin [sta::all_registers -clock_pins] {
+  if { [get_property $pin slew_max] > 50.0 } {
+    dict lappend far [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+dict for {net pins} $far {
+  set iterms [lmap pin $pins { sta::sta_to_db_pin $pin }]
+  lassign [centroid $iterms] x y
+  set name "clock_local_[clock clicks]"
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name $name -net_name ${name}_net
+  puts "cts: [llength $pins] far sinks of $net on $name"
+}
+detailed_placement
+check_placement -verbose
+
+# Report latency and skew by group and corner
+sta::worst_slack_cmd max
+set lines {}
+set figures {}
+foreach corner {slow fast} {
+  dict for {key group} $groups {
+    set clock [expr { $key in {register reg_reset} ? "reg_clk" : "clk" }]
+    set values {}
+    foreach iterm [lindex $group 1] {
+      set value [latency $iterm $clock $corner]
+      if { $value != {} } {
+        lappend values $value
+      }
+    }
+    if { ![llength $values] } {
+      lappend lines [format "%-5s %-10s %-8s no clock arrival" $corner $key $clock]
+      continue
+    }
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+    lappend lines [format "%-5s %-10s %-8s sinks %5d  latency %6.1f to %6.1f  mean %6.1f  skew %5.1f ps" \
+      $corner $key $clock [llength $values] $low $high $mean [expr { $high - $low }]]
+    if { ![dict exists $synchronizers $key] } {
+      lappend figures ${corner}_${key}_latency_ps [format %.1f $mean] ${corner}_${key}_skew_ps [format %.1f [expr { $high - $low }]]
+    }
+  }
+
+  # Compare the core clock across all four phases
+  set values {}
+  foreach key {phase0 phase1 phase2 phase3} {
+    foreach iterm [lindex [dict get $groups $key] 1] {
+      set value [latency $iterm clk $corner]
+      if { $value != {} } {
+        lappend values $value
+      }
+    }
+  }
+  set skew [expr { [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values] }]
+  lappend lines [format "%-5s clk        all phases sinks %5d  mean %6.1f  skew %5.1f ps" \
+    $corner [llength $values] [expr { [tcl::mathop::+ {*}$values] / [llength $values] }] $skew]
+  lappend figures ${corner}_clk_skew_ps [format %.1f $skew]
+
+  # Compare the SRAM clock pins with the phase 0 registers
+  set phase0_mean [mean_latency $phase0_sinks clk $corner]
+  dict for {name old_net} $macro_clocks {
+    set value [latency [[$block findInst $name] findITerm clk] clk $corner]
+    lappend lines [format "%-5s sram       %-52s latency %6.1f  ahead by %5.1f ps" \
+      $corner $name $value [expr { $phase0_mean - $value }]]
+  }
+}
+
+# Report the slew at every clock pin at the slow corner
+set slew_limit 60.0
+set sinks {}
+dict for {key group} $groups {
+  lappend sinks {*}[lindex $group 1]
+}
+dict for {name old_net} $macro_clocks {
+  lappend sinks [[$block findInst $name] findITerm clk]
+}
+set worst 0.0
+set worst_pin {}
+set over 0
+foreach iterm $sinks {
+  set slew [get_property [sta::find_pin [pin_name $iterm]] slew_max]
+  if { $slew > $worst } {
+    set worst $slew
+    set worst_pin [pin_name $iterm]
+  }
+  if { $slew > $slew_limit } {
+    incr over
+  }
+}
+lappend lines [format "slow  slew       %d clock pins, worst %.1f ps at %s, %d over %.0f ps" \
+  [llength $sinks] $worst $worst_pin $over $slew_limit]
+lappend figures clock_pins [llength $sinks] clock_slew_slow_ps [format %.1f $worst] clock_slew_over $over
+
+set report [open $::env(REPORTS_DIR)/4_1_cts_clocks.rpt w]
+foreach line $lines {
+  puts "cts: $line"
+  puts $report $line
+}
+close $report
+
+report_clock_skew
+report_stage 4_1_cts [concat $figures [report_corners]]
+write_stage 4_1_cts

@@ -1,0 +1,48 @@
+# Global route and repair on its parasitics
+
+source [file dirname [info script]]/corners.tcl
+read_corner_stage 4_cts.odb
+
+# Route signals on M2 to M7 and clocks from M4
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Route and keep the congestion map
+pin_access
+utl::teeStringBegin
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt -verbose
+set log [utl::teeStringEnd]
+set usage unknown
+set overflow unknown
+regexp -line {^Total\s+\d+\s+\d+\s+([0-9.]+)%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> usage overflow
+puts "grt: usage $usage%, overflow $overflow"
+estimate_parasitics -global_routing
+report_corners
+
+# Repair on the routed parasitics
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose
+global_route -start_incremental
+detailed_placement
+utl::teeStringBegin
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_repair_timing.rpt -verbose
+set log [utl::teeStringEnd]
+regexp -line {^Total\s+\d+\s+\d+\s+([0-9.]+)%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> usage overflow
+
+# Connect the supplies of new cells and check
+global_connect
+check_placement -verbose
+estimate_parasitics -global_routing
+
+report_checks -path_delay max -corner slow -format end -group_path_count 10
+report_checks -path_delay min -corner fast -format end -group_path_count 10
+report_stage 5_1_global_route [concat [list global_route_usage_pct $usage global_route_overflow $overflow] [report_corners]]
+write_guides $::env(RESULTS_DIR)/route.guide
+write_stage 5_1_grt
