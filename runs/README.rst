@@ -86,3 +86,14 @@ standard cells without macros (13,703.7 um2).
      -
      -
      - `clock_tree.rst`
+   * - C2
+     - 8fa2721
+     - timing repair after the clock tree
+     - 56,385
+     - 7,584
+     - -423
+     - -3,106
+     - -52 (SS), -34 (FF)
+     -
+     -
+     - `clock_tree.rst`

@@ -64,4 +64,42 @@ bound, with that reason, before the next run.
 The reset gating path to ``vec_valid`` was at -32 ps after repair, on the
 RTL before the east synchronizer.
 
-Not run: routing, extraction and every sign-off check on a routed design.
+Run C2
+------
+
+C2 repeated the tree and the repair on the P5 placement, with the east
+reset synchronizer. The tree improved the clock-pin slew (5 pins over 60 ps
+at the slow corner, worst 91 ps), but phase 0 still has 122 ps of skew,
+against 38 to 58 ps on the other phases::
+
+  slow_phase0_latency_ps   620.3
+  slow_phase0_skew_ps      122.3
+  slow_phase1_skew_ps      38.1
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - C1
+     - C2
+   * - slow setup WNS (ps)
+     - -391
+     - -423
+   * - slow hold WNS (ps)
+     - -77
+     - -52
+   * - fast hold WNS (ps)
+     - -51
+     - -34
+   * - hold buffers (share of cell area)
+     - 2.75%
+     - 2.33%
+
+Setup repair again stopped on a scan link into the register domain, now
+``u_reg_port.reg_ack/SI``, for the reason given under C1, and the global
+route stage that followed kept working on it (-448 ps). The scan links
+between the two functional clocks need their exception in the flow SDC
+before the next run.
+
+Not run: detailed routing, extraction and every sign-off check on a routed
+design.
