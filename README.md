@@ -24,11 +24,11 @@ specification against the latest measured figure and the run that gave it
 |---|---|---|---|
 | block interval, four channels, 16 lanes | at most 112 cycles | 108 cycles | bench `workload`, commit 8fa2721 |
 | cells (planned 50,000, ceiling 100,000) | at most 100,000 | 50,799 after synthesis | P5 |
-| setup at SS, 0.63 V, 100 C, all modes | no negative slack | -120 ps at placement (ideal clocks, flow SDC); -391 ps after the first clock tree and repair | P5, C1 |
-| hold at SS and FF, all modes | no negative slack | -77 ps (SS), -51 ps (FF) after the first repair | C1 |
+| setup at SS, 0.63 V, 100 C, all modes | no negative slack | -120 ps at placement (ideal clocks, flow SDC); -423 ps after the clock tree and repair, on a scan link that the flow SDC times as a crossing | P5, C2 |
+| hold at SS and FF, all modes | no negative slack | -52 ps (SS), -34 ps (FF) after repair, flow SDC | C2 |
 | static IR, each rail, 1.25 times peak | 3% (18.9 mV) | shift mode 6.3 mV on a trial database taken to global route; functional not measured | own script, not a final run |
 | SLVT share of cells | at most 32% | 10.7% at placement | P5 |
-| hold buffer area | under 10% of cell area | 2.75% after the first repair | C1 |
+| hold buffer area | under 10% of cell area | 2.33% after repair | C2 |
 | utilization | 52% | 49.9% at placement, sized for 52% when finished | P5 |
 | aspect ratio | 1.6:1 | 1.601:1 (core 260.2 x 162.5 um in P4) | P4 |
 | scan chains | 16, four per phase, within 5% | 16 chains of 423 to 424 flops | P5 |
