@@ -91,6 +91,20 @@ set_max_delay 750 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_cloc
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
+# Scan links between the domains
+# A phase 3 chain links core registers and register-domain registers. The
+# link carries data only in shift, where both ends run on phase 3 of
+# test_clk and the shift SDC times it, so it leaves the crossing bounds.
+# The scan inputs exist only after the scan swap.
+set register_scan_inputs [get_pins -quiet -of_objects [all_registers -clock reg_clk] -filter "name == SI"]
+set core_scan_inputs [get_pins -quiet -of_objects [all_registers -clock clk] -filter "name == SI"]
+if { [llength $register_scan_inputs] } {
+  set_false_path -from [get_clocks clk] -to $register_scan_inputs
+}
+if { [llength $core_scan_inputs] } {
+  set_false_path -from [get_clocks reg_clk] -to $core_scan_inputs
+}
+
 # Resets
 # rst_n and reg_rst_n assert asynchronously, through the synchronizers' own
 # reset pins or their test bypass. The core registers reset synchronously, so bound rst_n to
