@@ -230,18 +230,21 @@ proc group_clock { key } {
 # Each BUFx4 adds about 25 ps, so a group within 15 ps is left as it is.
 set delay_cell BUFx4_ASAP7_75t_L
 # Add delay buffers until every group is within 15 ps of its target
+# The target is the latest phase as found on entry. Taking it afresh in
+# every round lets the phases overtake each other by a buffer's delay and
+# climb without end.
 proc balance_groups { groups } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set delay_cell BUFx4_ASAP7_75t_L
   set step 25.0
   set tolerance [expr { 0.6 * $step }]
+  set targets {}
+  foreach clock {clk test_clk} {
+    dict set targets $clock [tcl::mathfunc::max {*}[lmap key {phase0 phase1 phase2 phase3} {
+      mean_latency [lindex [dict get $groups $key] 1] $clock slow }]]
+  }
   for { set round 0 } { $round < 20 } { incr round } {
-    set targets {}
-    foreach clock {clk test_clk} {
-      dict set targets $clock [tcl::mathfunc::max {*}[lmap key {phase0 phase1 phase2 phase3} {
-        mean_latency [lindex [dict get $groups $key] 1] $clock slow }]]
-    }
     set inserted 0
     dict for {key group} $groups {
       set clock [group_clock $key]
