@@ -97,3 +97,14 @@ standard cells without macros (13,703.7 um2).
      -
      -
      - `clock_tree.rst`
+   * - G1
+     - 8fa2721
+     - global route
+     - 56,690
+     - 7,618
+     - -448
+     - -2,129
+     - -42 (SS), -33 (FF)
+     - 0
+     -
+     - `clock_tree.rst`

@@ -101,5 +101,19 @@ route stage that followed kept working on it (-448 ps). The scan links
 between the two functional clocks need their exception in the flow SDC
 before the next run.
 
-Not run: detailed routing, extraction and every sign-off check on a routed
-design.
+Run G1 took C2 through global routing with no overflow::
+
+  stage                    5_1_global_route
+  wns_ps                   -447.9
+  global_route_overflow    0
+  slow_hold_wns_ps         -41.8
+  fast_hold_wns_ps         -33.3
+
+The setup figure is still the scan link into ``u_reg_port.reg_ack``. The
+flow SDC now keeps the scan links between the domains out of the crossing
+bounds (commit 774914a), so the next run starts again from the floorplan.
+Detailed routing of G1 had started but not finished when this record was
+written.
+
+Not run: detailed routing to the end, extraction and every sign-off check
+on a routed design.
