@@ -16,7 +16,7 @@ The picture shows the placed block: the eight window macros along the north
 edge in facing pairs, the two stripe macros at the east end, and the seed
 and vector macros on the south side.
 
-**The design is not signed off.** No routed layout exists yet. The table gives each target of the
+**The design is not signed off.** No detailed-routed layout exists yet. The table gives each target of the
 specification against the latest measured figure and the run that gave it
 (runs are listed in `runs/README.rst`).
 
@@ -34,7 +34,7 @@ specification against the latest measured figure and the run that gave it
 | scan chains | 16, four per phase, within 5% | 16 chains of 423 to 424 flops | P5 |
 | port budgets (win, seed, luma, vec, reg) | 40, 45, 50, 65, 40% outside | constrained in every mode; `vec_valid`'s reset gating misses by 119 ps at placement | P5 |
 | memory BIST | expected signature | all 13 signatures as expected (RTL) | bench `bist` |
-| routing, DRC, LVS, extracted timing | clean | not yet run | |
+| routing, DRC, LVS, extracted timing | clean | global route without overflow; detailed routing, DRC, LVS and extraction not yet run | G1 |
 
 What is open, with figures, is listed in `signoff/pending`.
 
