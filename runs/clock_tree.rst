@@ -115,5 +115,16 @@ bounds (commit 774914a), so the next run starts again from the floorplan.
 Detailed routing of G1 had started but not finished when this record was
 written.
 
+Apart from the scan link, the paths that remain after C2 and G1 are the
+reset gating of ``vec_valid`` (-4.9 ps after repair, -10.9 ps at global
+route, now on its own buffer branch with the input and output buffers moved
+onto their pins) and register paths in ``seed_load`` and ``vector_out``
+(-66.6 ps after repair at ``u_seed_load.accepted_count[15]``, -68.4 ps at
+global route at ``u_vector_out.vec_data[25]``). The slow-corner latency of
+about 620 ps comes partly from the unbuffered ``clk`` pin to the root
+multiplexer (68 ps), the multiplexer itself, which synthesis maps to an
+AO21x1 (87 ps), and 103 latency-balancing buffers. The SRAM clocks arrive
+51 to 115 ps early at the slow corner, against the 50 ps aimed at.
+
 Not run: detailed routing to the end, extraction and every sign-off check
 on a routed design.
