@@ -8,12 +8,10 @@ if { ![grt::have_routes] } {
   utl::error FLW 701 "5_1_grt.odb holds no global routes"
 }
 
-# Route with the layers of the global route
+# Route on the layers set above
 detailed_route \
   -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -droute_end_iter 64 \
   -drc_report_iter_step 5 \
   -verbose 1
