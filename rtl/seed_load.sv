@@ -78,6 +78,12 @@ module seed_load
   logic        room_without_accept;
   logic        room_next;
 
+  // The increment is made from the register alone, and accept only
+  // selects it, so the seed_tvalid input reaches the count through one
+  // multiplexer rather than through the carry chain.
+  logic [15:0] accepted_count_plus_one;
+
+  assign accepted_count_plus_one = accepted_count + 16'd1;
   assign held = accepted_count - seed_freed_count;
   assign room_without_accept = (held < RING_ENTRIES);
   assign room_after_accept = (held < RING_ENTRIES - 16'd1);
@@ -95,7 +101,9 @@ module seed_load
         head_valid <= skid_valid | accept;
       end
       skid_valid <= skid_valid_next;
-      accepted_count <= accepted_count + {15'd0, accept};
+      if (accept) begin
+        accepted_count <= accepted_count_plus_one;
+      end
       seed_tready <= ~skid_valid_next & ~hold & room_next;
     end
   end
