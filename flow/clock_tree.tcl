@@ -138,6 +138,8 @@ dict for {key gate} $gates {
   }
   puts [format "cts: %-8s gate at %7.2f %7.2f for %d sinks" $key [expr { double($x) / $dbu }] [expr { double($y) / $dbu }] [llength $sinks]]
 }
+# The tree builder places the core root multiplexer again where its tree
+# starts, near this point; a place beside the clk pin was not kept.
 set x [expr { round(([lindex $phase_centres 0] + [lindex $phase_centres 2] + [lindex $phase_centres 4] + [lindex $phase_centres 6]) / 4.0) }]
 set y [expr { round(([lindex $phase_centres 1] + [lindex $phase_centres 3] + [lindex $phase_centres 5] + [lindex $phase_centres 7]) / 4.0) }]
 $core_root setLocation $x $y
@@ -146,6 +148,16 @@ set register_box [[dict get $gates register] getBBox]
 $register_root setLocation [$register_box xMin] [$register_box yMax]
 $register_root setPlacementStatus PLACED
 detailed_placement
+
+# Strengthen the gates at the top of the tree
+# Each phase gate drives the root of a tree of several thousand registers.
+# The ICGx1 of the clock gate wrapper gave 62 to 74 ps of slew and 66 ps of
+# delay there, so the five domain gates take the x3 drive of the same cell.
+# The unit gates below them keep x1, since each drives one tree buffer.
+dict for {key gate} $gates {
+  $gate swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+}
+puts "cts: phase and register domain gates upsized to ICGx3_ASAP7_75t_R"
 
 # Estimate clock wires on M5
 # The platform's default clock wire is 51 ohm/um, far above M5's 19, which
@@ -167,6 +179,34 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 set_propagated_clock [all_clocks]
+
+# Buffer the clock ports and strengthen the root multiplexers
+# The port's own driver reached the core root multiplexer over a long wire
+# (85 ps on clk), and the AO21x1 that synthesis gave the multiplexer
+# switched with 100 ps of slew. Each clock port gets a strong buffer on its
+# pin, and each root multiplexer the x2 drive of its cell.
+set port_buffers {}
+foreach port {clk test_clk reg_clk} {
+  set bterm [$block findBTerm $port]
+  set loads [lmap iterm [[$bterm getNet] getITerms] { sta::find_pin [pin_name $iterm] }]
+  if { ![llength $loads] } {
+    utl::error FLW 505 "clock port $port drives nothing"
+  }
+  set box [$bterm getBBox]
+  set x [expr { max([[$block getCoreArea] xMin], min([[$block getCoreArea] xMax] - 2000, [$box xMin])) }]
+  set y [expr { max([[$block getCoreArea] yMin], min([[$block getCoreArea] yMax] - 300, [$box yMin])) }]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name clock_port_$port -net_name clock_port_${port}_net
+  puts "cts: $port buffered on its pin for [llength $loads] loads"
+}
+foreach root [list $core_root $register_root] {
+  set master [[$root getMaster] getName]
+  if { [regsub {x1_ASAP7_75t_[RL]+$} $master {x2_ASAP7_75t_L} stronger] } {
+    $root swapMaster [[ord::get_db] findMaster $stronger]
+    puts "cts: root multiplexer [$root getName] from $master to $stronger"
+  }
+}
 estimate_parasitics -placement
 
 # Group the sinks by the pin that the balancing delays
@@ -228,7 +268,6 @@ proc group_clock { key } {
 # brought up to the latest phase by delay buffers ahead of its clock pin,
 # the register domain on test_clk, which it shares with the core in test.
 # Each BUFx4 adds about 25 ps, so a group within 15 ps is left as it is.
-set delay_cell BUFx4_ASAP7_75t_L
 # Add delay buffers until every group is within 15 ps of its target
 # The target is the latest phase as found on entry. Taking it afresh in
 # every round lets the phases overtake each other by a buffer's delay and
@@ -389,7 +428,158 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# Upsize the drivers of clock pins whose slew is over 50 ps at slow
+# Bring the port registers to the mean arrival
+# The specification's port budgets count from the mean clock arrival at the
+# registers, and sign-off holds every register on a port path to within 5%
+# of the period of that mean at every corner. A register that the tree
+# clocks early loses its lateness from the input budget, so each group of
+# early port registers on one tree net takes delay buffers ahead of its
+# clock pins. A late one is reported, since a buffer cannot make it earlier.
+proc port_registers { } {
+  set skip {clk reg_clk test_clk rst_n reg_rst_n test_mode scan_en}
+  set found {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if { $name in $skip || [string match scan_in* $name] } {
+      continue
+    }
+    foreach pin [get_fanout -from $port -flat -endpoints_only] {
+      if { [get_property $pin is_port] } {
+        continue
+      }
+      dict set found [get_full_name [get_cells -of_objects $pin]] input
+    }
+  }
+  foreach port [all_outputs] {
+    if { [string match scan_out* [get_full_name $port]] } {
+      continue
+    }
+    foreach pin [get_fanin -to $port -flat -startpoints_only] {
+      if { [get_property $pin is_port] } {
+        continue
+      }
+      dict set found [get_full_name [get_cells -of_objects $pin]] output
+    }
+  }
+  return $found
+}
+
+# Offset of each port register from its clock's mean, in ps at each corner
+# (positive when early), from the same measure as the port budgets
+proc port_offsets { names } {
+  set offsets {}
+  foreach clock {clk reg_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {pin corners} $pins {
+      set inst [get_full_name [$pin instance]]
+      if { $inst ni $names } {
+        continue
+      }
+      set values {}
+      dict for {corner time} $corners {
+        lappend values $corner [expr { 1e12 * ([dict get $means $corner] - $time) }]
+      }
+      dict set offsets $inst [list $clock $pin $values]
+    }
+  }
+  return $offsets
+}
+
+# Only registers that capture from an input and launch no output are
+# delayed, since a later clock costs an output path what it gives an input.
+set port_sides [port_registers]
+set port_names [dict keys $port_sides]
+puts "cts: [llength $port_names] registers on port paths"
+for { set round 0 } { $round < 4 } { incr round } {
+  estimate_parasitics -placement
+  set offsets [port_offsets $port_names]
+  set early {}
+  dict for {inst entry} $offsets {
+    lassign $entry clock pin values
+    set slow [dict get $values slow]
+    if { $slow > 15.0 && [dict get $port_sides $inst] == "input" } {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend early [[$iterm getNet] getName] [list $iterm $slow]
+    }
+  }
+  if { ![dict size $early] } {
+    break
+  }
+  dict for {net entries} $early {
+    set iterms [lmap entry $entries { lindex $entry 0 }]
+    set mean_early [expr { [tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 1 }]] / [llength $entries] }]
+    set count [expr { max(1, int(round($mean_early / 22.0))) }]
+    lassign [centroid $iterms] x y
+    for { set index 0 } { $index < $count } { incr index } {
+      set name "clock_port_delay_[clock clicks]"
+      insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [lmap iterm $iterms { sta::find_pin [pin_name $iterm] }] \
+        -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+        -buffer_name $name -net_name ${name}_net
+    }
+    puts [format "cts: %3d port registers on %-48s %5.1f ps early, %d delay buffers" [llength $iterms] $net $mean_early $count]
+  }
+}
+
+# Lend time from the output side to the input side
+# A register that captures from an input and also launches an output, such
+# as vector_out's output register, may take a later clock where its input
+# side misses and its output side has room, as long as it stays within the
+# port-register window of the mean (40 ps late here, against the 47 ps
+# that 5% of the period allows).
+sta::worst_slack_cmd max
+set offsets [port_offsets $port_names]
+set lend {}
+dict for {inst entry} $offsets {
+  if { [lindex $entry 0] != "clk" } {
+    continue
+  }
+  set d_pin {}
+  set q_pin {}
+  foreach pin [get_pins -of_objects [get_cells -of_objects [lindex $entry 1]]] {
+    switch -- [get_property $pin lib_pin_name] {
+      D { set d_pin $pin }
+      QN { set q_pin $pin }
+    }
+  }
+  if { $d_pin == {} || $q_pin == {} } {
+    continue
+  }
+  set d_slack [get_property $d_pin slack_max]
+  set q_slack [get_property $q_pin slack_max]
+  set late [expr { -[dict get [lindex $entry 2] slow] }]
+  if { $d_slack >= 0.0 } {
+    continue
+  }
+  set delay [expr { min(-$d_slack, $q_slack - 25.0, 40.0 - $late) }]
+  if { $delay >= 22.0 } {
+    set iterm [sta::sta_to_db_pin [lindex $entry 1]]
+    dict lappend lend [[$iterm getNet] getName] [list $iterm $delay]
+  }
+}
+dict for {net entries} $lend {
+  set iterms [lmap entry $entries { lindex $entry 0 }]
+  set delay [tcl::mathfunc::min {*}[lmap entry $entries { lindex $entry 1 }]]
+  set count [expr { int($delay / 22.0) }]
+  lassign [centroid $iterms] x y
+  for { set index 0 } { $index < $count } { incr index } {
+    set name "clock_port_delay_[clock clicks]"
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [lmap iterm $iterms { sta::find_pin [pin_name $iterm] }] \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -buffer_name $name -net_name ${name}_net
+  }
+  puts [format "cts: %3d port registers on %-48s lent %5.1f ps from the output side, %d delay buffers" [llength $iterms] $net $delay $count]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Mend the clock-pin slew
+# Sign-off holds every clock pin to 60 ps at the typical corner. The
+# builder is aimed at 50 ps at the slow corner, yet some leaves reach
+# registers in the macro channels from clusters outside. In each round the
+# drivers of pins over 50 ps at slow take the next drive up, and the pins
+# still over take buffers of their own, one for each group of them within
+# 20 um of each other, so that no new buffer drives a long wire.
 set stronger {
   BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
@@ -399,13 +589,43 @@ set stronger {
   ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R
   ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
 }
-for { set round 0 } { $round < 3 } { incr round } {
+
+proc slow_clock_pins { limit } {
   sta::worst_slack_cmd max
-  set upsized {}
+  set pins {}
   foreach pin [sta::all_registers -clock_pins] {
-    if { [get_property $pin slew_max] <= 50.0 } {
-      continue
+    if { [get_property $pin slew_max] > $limit } {
+      lappend pins $pin
     }
+  }
+  return $pins
+}
+
+# Group pins that lie within a radius (in database units) of a group's first pin
+proc cluster_pins { pins radius } {
+  set clusters {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set joined 0
+    for { set index 0 } { $index < [llength $clusters] } { incr index } {
+      lassign [lindex $clusters $index] first_x first_y members
+      if { abs($x - $first_x) + abs($y - $first_y) <= $radius } {
+        lappend members $pin
+        lset clusters $index [list $first_x $first_y $members]
+        set joined 1
+        break
+      }
+    }
+    if { !$joined } {
+      lappend clusters [list $x $y [list $pin]]
+    }
+  }
+  return [lmap cluster $clusters { lindex $cluster 2 }]
+}
+
+for { set round 0 } { $round < 3 } { incr round } {
+  set upsized {}
+  foreach pin [slow_clock_pins 50.0] {
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if { [llength $driver] != 1 } {
       continue
@@ -417,36 +637,49 @@ for { set round 0 } { $round < 3 } { incr round } {
       lappend upsized $inst
     }
   }
-  puts "cts: upsized [llength $upsized] clock drivers for slew"
-  if { ![llength $upsized] } {
-    break
-  }
   detailed_placement
   estimate_parasitics -placement
-}
 
-# Buffer the far sinks that are still over 50 ps
-# These are the registers in the macro channels, which the builder reaches
-# from clusters outside. Each group of them on one net takes a buffer of its
-# own at its centre.
-sta::worst_slack_cmd max
-set far {}
-foreach pin [sta::all_registers -clock_pins] {
-  if { [get_property $pin slew_max] > 50.0 } {
+  set far {}
+  foreach pin [slow_clock_pins 50.0] {
     dict lappend far [get_full_name [get_nets -of_objects $pin]] $pin
   }
+  set local 0
+  dict for {net pins} $far {
+    foreach cluster [cluster_pins $pins [expr { 20 * $dbu }]] {
+      set iterms [lmap pin $cluster { sta::sta_to_db_pin $pin }]
+      lassign [centroid $iterms] x y
+      set name "clock_local_[clock clicks]"
+      insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $cluster \
+        -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+        -buffer_name $name -net_name ${name}_net
+      incr local
+    }
+  }
+  puts "cts: slew round $round, upsized [llength $upsized] clock drivers, [llength [concat {*}[dict values $far]]] pins on $local local buffers"
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  if { ![llength $upsized] && !$local } {
+    break
+  }
 }
-dict for {net pins} $far {
-  set iterms [lmap pin $pins { sta::sta_to_db_pin $pin }]
-  lassign [centroid $iterms] x y
-  set name "clock_local_[clock clicks]"
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins \
-    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-    -buffer_name $name -net_name ${name}_net
-  puts "cts: [llength $pins] far sinks of $net on $name"
-}
-detailed_placement
 check_placement -verbose
+
+# Report the port registers' spread about the mean
+set offsets [port_offsets $port_names]
+foreach corner {slow fast} {
+  set worst_early 0.0
+  set worst_late 0.0
+  dict for {inst entry} $offsets {
+    set value [dict get [lindex $entry 2] $corner]
+    set worst_early [expr { max($worst_early, $value) }]
+    set worst_late [expr { max($worst_late, -$value) }]
+  }
+  puts [format "cts: %-4s port registers %d, earliest %.1f ps before the mean, latest %.1f ps after it" \
+    $corner [dict size $offsets] $worst_early $worst_late]
+  set port_figures($corner) [list ${corner}_port_early_ps [format %.1f $worst_early] ${corner}_port_late_ps [format %.1f $worst_late]]
+}
 
 # Report latency and skew by group and corner
 sta::worst_slack_cmd max
@@ -534,5 +767,5 @@ foreach line $lines {
 close $report
 
 report_clock_skew
-report_stage 4_1_cts [concat $figures [report_corners]]
+report_stage 4_1_cts [concat $figures $port_figures(slow) $port_figures(fast) [report_corners]]
 write_stage 4_1_cts

@@ -26,7 +26,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+# Bound the passes: a path that no move improves (the reset gating of
+# vec_valid in a trial) otherwise holds the stage for hundreds of passes.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 200 -verbose
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose
 global_route -start_incremental

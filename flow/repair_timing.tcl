@@ -60,6 +60,27 @@ foreach iterm [[$rst_n getNet] getITerms] {
   }
 }
 
+# Put every data input's port buffer on its pin
+# The port budgets leave 330 ps inside on the vector link. The input
+# buffer of vec_ready sat some 60 um inside, so the port's own driver
+# charged 15 fF of wire (43 ps at the slow corner). On its pin, the
+# buffer drives that wire instead.
+set moved 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { [$bterm getIoType] != "INPUT" || $name in {clk reg_clk test_clk rst_n reg_rst_n}
+       || [$bterm getNet] == "NULL" } {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      move_to_port [$iterm getInst] $bterm
+      incr moved
+    }
+  }
+}
+puts "repair: $moved input buffers moved onto their pins"
+
 set roots {}
 foreach port {win_tready seed_tready luma_tvalid vec_valid} {
   set bterm [$block findBTerm $port]
@@ -120,6 +141,20 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 report_corners
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 12 -max_buffer_percent 20 -verbose
+
+# A hold round can leave a few endpoints, so repair once more after the
+# legalization that the first round's buffers need. The cones of vec_ready
+# and luma_tready are kept out of this round: the specification's ready
+# inputs act on the output registers in the cycle they are sampled, their
+# paths are both setup- and hold-critical against the port budget, and a
+# second hold buffer on vec_ready cost 26 ps of setup in a trial.
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set ready_cone [get_nets -of_objects [get_fanout -from [get_ports {vec_ready luma_tready}] -flat]]
+set_dont_touch $ready_cone
+repair_timing -hold -hold_margin 12 -max_buffer_percent 20 -verbose
+unset_dont_touch $ready_cone
 
 # Legalize and check
 global_connect

@@ -130,9 +130,19 @@ stubs = out / "physical.v"
 stubs.write_text("".join(f"module {name};\nendmodule\n" for name in physical))
 print(f"shift_ir: {len(physical)} physical cell types stubbed")
 
+# Model every clock gate drive that the netlist uses
+# The flow upsizes some clock gates, and the drives share one function.
+icg_model = (ROOT / "scripts/ir/ICGx1_ASAP7_75t_R.sv").read_text()
+icg_names = sorted(set(re.findall(r"^\s*(ICGx\d+_ASAP7_75t_\w+)\s", netlist_text, re.M)))
+if not icg_names:
+    cannot_run(f"{args.netlist} has no clock gate")
+icg_models = out / "clock_gates.sv"
+icg_models.write_text("".join(icg_model.replace("ICGx1_ASAP7_75t_R", name) for name in icg_names))
+print(f"shift_ir: clock gate models {' '.join(icg_names)}")
+
 # Build the shift bench on the netlist
 build = out / "obj"
-sources = [models, stubs, ROOT / "scripts/ir/ICGx1_ASAP7_75t_R.sv", *sorted((ROOT / "sim").glob("fakeram*.sv")),
+sources = [models, stubs, icg_models, *sorted((ROOT / "sim").glob("fakeram*.sv")),
            Path(args.netlist).resolve(), ROOT / "scripts/ir/shift_bench.sv"]
 run(["verilator", "--binary", "--timing", "--trace", "--trace-underscore", "--trace-depth", "3", "-Wno-fatal", "-Wno-lint", "-Wno-style",
      "--timescale", "1ns/1ps", "--top-module", "shift_bench", "-j", str(args.threads), "-Mdir", str(build),

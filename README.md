@@ -54,8 +54,9 @@ make ci
 It synthesizes the full design, places it through global placement and
 scan stitching, holds the placed database to the floorplan and scan targets,
 runs the reference model's self-checks and the four-state simulation, and
-runs `signoff` on the lock, the design, the testbench and its mutants, and
-in its early mode on the placed database.
+runs `signoff` on the lock, the design, the testbench, its coverage and its
+mutants, and in its early mode on the placed database. Coverage is part of
+it from RTL freeze on.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, runs the
 full sign-off and the project's own checks.
