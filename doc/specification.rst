@@ -517,3 +517,14 @@ Control timing
   ``block_done`` pulses when the luma lines are ready. The next block starts
   only once both result registers are free, so a stalled output stream
   stops the refiner after at most one block.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``dc995d0``, in which ``seed_load`` takes its
+accepted count's increment from the register and selects it with
+``accept``. From this commit on, a change to ``rtl/`` is made only as an
+engineering change order: a patch that the flow applies to a copy, with
+the frozen RTL left as it is, so that the signed-off database can be
+rebuilt.

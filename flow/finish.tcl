@@ -1,12 +1,24 @@
 # Fill and final database
 
 source [file dirname [info script]]/corners.tcl
-read_corner_stage 5_2_route.odb
+read_corner_stage 5_3_eco.odb
 
 # Fill the empty sites
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+# Rename any net that bears an instance's name
+# The repair stage named each reset gate's buffer and its output net alike,
+# which a Verilog reader refuses. Names do not reach the layout.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [[ord::get_db_block] findInst [$net getName]] != "NULL" } {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "finish: renamed $renamed nets that bore an instance's name"
 
 # Write the final views ahead of extraction, which drops the router's patches
 write_db $::env(RESULTS_DIR)/6_final.odb

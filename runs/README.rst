@@ -3,8 +3,11 @@ Dieppe-MCDI runs
 
 Each row is one run of the flow that decided something. Timing is at the
 slow corner (SS, 0.63 V, 100 C) on the flow SDC, with ideal clocks before
-the clock tree. Hold is not reported before the clock tree. Areas are
-standard cells without macros (13,703.7 um2).
+the clock tree, placement or global-route parasitics up to global route,
+and parasitics extracted from the routed wires from R1 on. Hold is not
+reported before the clock tree. Areas are standard cells without macros
+(13,703.7 um2). The sign-off run on the final database is recorded in
+`signoff.rst`.
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +111,80 @@ standard cells without macros (13,703.7 um2).
      - 0
      -
      - `clock_tree.rst`
+   * - P6
+     - dc995d0 (RTL freeze)
+     - detailed placement
+     - 52,610
+     - 7,191
+     - -134
+     - -160
+     -
+     - 0 (global route)
+     -
+     - `closure.rst`
+   * - C3
+     - dc995d0, trial tree and repair
+     - timing repair after the clock tree
+     - 56,892
+     - 7,659
+     - -31
+     - -568
+     - -32 (SS), -32 (FF)
+     -
+     -
+     - `closure.rst`
+   * - C4
+     - dc995d0, trial: east synchronizer beside vec_valid
+     - timing repair after the clock tree
+     - 57,033
+     -
+     - -184
+     -
+     - +15 (SS), +12 (FF)
+     -
+     -
+     - `closure.rst`
+   * - C5
+     - b4753d8
+     - timing repair after the clock tree
+     - 57,037
+     - 7,672
+     - -35
+     - -602
+     - +14 (SS), +0.3 (FF)
+     -
+     -
+     - `closure.rst`
+   * - G2
+     - b4753d8
+     - global route
+     - 57,176
+     - 7,687
+     - -26
+     - -308
+     - -0.6 (SS), -13 (FF)
+     - 0
+     -
+     - `closure.rst`
+   * - R1
+     - b4753d8
+     - detailed route (extracted, before ECO)
+     - 57,176
+     - 7,687
+     - -29
+     -
+     - -20 (SS), -13 (FF)
+     -
+     - 1
+     - `closure.rst`
+   * - E1
+     - flow/eco.tcl, Vt swaps only
+     - ECO on the routed database (extracted)
+     - 57,176
+     - 7,687
+     - +7
+     - 0
+     - -20 (SS), -13 (FF)
+     -
+     - 1
+     - `closure.rst`

@@ -38,6 +38,10 @@ specification against the latest measured figure and the run that gave it
 
 What is open, with figures, is listed in `signoff/pending`.
 
+**RTL freeze:** the RTL is frozen at commit `dc995d0` (see the
+specification's section on the RTL freeze). Coverage runs in CI from that
+commit on.
+
 
 ## Using the repository
 
