@@ -128,15 +128,8 @@ $(DIGESTS)/5_2_route.sha: $(RESULTS)/5_1_grt.odb FORCE
 $(RESULTS)/5_2_route.odb: $(DIGESTS)/5_2_route.sha
 	$(call stage,flow/detail_route.tcl,5_2_detail_route)
 
-# Timing ECO on the routed database
-$(DIGESTS)/5_3_eco.sha: $(RESULTS)/5_2_route.odb FORCE
-	$(call digest,$< flow/eco.tcl flow/corners.tcl flow/stage.tcl flow/config.mk $(SDC_FILE))
-
-$(RESULTS)/5_3_eco.odb: $(DIGESTS)/5_3_eco.sha
-	$(call stage,flow/eco.tcl,5_3_eco)
-
 # Fill and final views
-$(DIGESTS)/6_final.sha: $(RESULTS)/5_3_eco.odb FORCE
+$(DIGESTS)/6_final.sha: $(RESULTS)/5_2_route.odb FORCE
 	$(call digest,$< flow/finish.tcl flow/corners.tcl flow/stage.tcl flow/config.mk $(SDC_FILE))
 
 $(RESULTS)/6_final.odb: $(DIGESTS)/6_final.sha
@@ -146,7 +139,7 @@ $(RESULTS)/6_final.odb: $(DIGESTS)/6_final.sha
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) GDS_ALLOW_EMPTY="fakeram.*" do-gds
 
-.PHONY: synth floorplan place cts repair grt route eco final gds
+.PHONY: synth floorplan place cts repair grt route final gds
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
@@ -154,7 +147,6 @@ cts: $(RESULTS)/4_1_cts.odb
 repair: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_2_route.odb
-eco: $(RESULTS)/5_3_eco.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 
@@ -213,8 +205,8 @@ signoff: $(RESULTS)/6_final.gds $(MACRO_LIBS) check-power-sources
 	scripts/metrics/vt_share.py $(RESULTS)/6_final.odb || status=1; \
 	scripts/metrics/hold_buffers.py $(RESULTS)/6_final.odb || status=1; \
 	python3 scripts/metrics/chain_balance.py $(RESULTS)/3_1_scan_chains.json || status=1; \
-	python3 scripts/metrics/clock_tree.py $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics/slow.spef || status=1; \
-	python3 scripts/ir/shift_ir.py $(RESULTS)/6_final.v $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics/slow.spef \
+	python3 scripts/metrics/clock_tree.py $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
+	python3 scripts/ir/shift_ir.py $(RESULTS)/6_final.v $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics/SS.spef \
 	  --signoff-report $(SIGNOFF_OUT)/report.json || status=1; \
 	echo "make: signoff $$( [ $$status = 0 ] && echo passed || echo failed )"; \
 	exit $$status

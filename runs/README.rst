@@ -178,12 +178,12 @@ reported before the clock tree. Areas are standard cells without macros
      - 1
      - `closure.rst`
    * - E1
-     - flow/eco.tcl, Vt swaps only
+     - 9d2e278, ECO by Vt swaps (dropped: it left 78 nets without wires)
      - ECO on the routed database (extracted)
      - 57,176
      - 7,687
-     - +7
-     - 0
+     - (+7, not valid)
+     -
      - -20 (SS), -13 (FF)
      -
      - 1

@@ -205,13 +205,13 @@ the stage kept only what needs no routing:
   then reported 8,613 nets with broken connectivity against the fresh
   guides, and crashed.
 
-The ECO stage now swaps threshold voltages only, which leaves every wire
-as it is, and checks that no cell changed beyond its flavour.
+A last form of the stage swapped threshold voltages only, which needs no
+new wire, with a global route in the session for the resizer's callbacks.
 
-Run E1: the ECO stage on R1
----------------------------
+Run E1: threshold-voltage swaps on R1 (dropped)
+-----------------------------------------------
 
-Threshold-voltage swaps alone, on the extracted routed database::
+::
 
   [INFO RSZ-0051] Resized 28 instances: 0 up, 0 up match, 0 down, 28 VT
   eco: 28 cells swapped to another threshold voltage
@@ -219,12 +219,21 @@ Threshold-voltage swaps alone, on the extracted routed database::
   timing: slow setup      7.1 ps  hold    -19.5 ps
   timing: fast setup    121.8 ps  hold    -13.2 ps
 
-The hold misses left on the flow SDC are ``vector_out``'s output register
-from ``vec_ready`` (-11.3 ps at the fast corner, the branch conflict
-described under C5) and scan inputs in shift (-13.2 ps at
-``u_refiner.u_match_array.distance_previous[36]``/SI, fast corner). They
-need hold buffers, and so routing, which this database could not take
-(above). Detailed routing left one Metal Spacing violation (R1).
+Sign-off's parasitics check on the database that followed found 78
+loaded nets with no parasitics; ``_07683_``, into
+``u_seed_load.accepted_count[14]``, is one of them. They had no wire at all
+in the final database: the global router, told by the resizer that the
+swapped cells' nets were dirty, dropped their detailed routes. The slack
+above is timed on the SPEF written before those wires went, so it does not
+hold. The ECO stage was removed, and the final database is R1 filled.
+The setup and hold misses of R1 stand, and are listed in signoff/pending
+with sign-off's own figures.
+
+On R1's extracted parasitics and the flow SDC, the hold misses are
+``vector_out``'s output register from ``vec_ready`` (the branch conflict
+described under C5) and scan inputs in shift. They need hold buffers, and
+so routing, which this database could not take (above). Detailed routing
+left one Metal Spacing violation.
 
 The finish stage fills the rows and writes the final views. It renames
 the net ``reset_gate__78325_``, which the repair stage gave the name of its

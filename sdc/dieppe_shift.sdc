@@ -42,6 +42,15 @@ set scan_port_clocks {shift_clk0 shift_clk1 shift_clk2 shift_clk3}
 source [file join $sdc_dir dieppe_ports.sdc]
 port_delay input test_clk 0.40 [get_ports {test_mode scan_en}]
 
+# test_mode to the reset-gated outputs
+# test_mode is static within a mode (the specification stops test_clk for
+# 10 ns around each change). It reaches the ready, valid and acknowledge
+# outputs only through the reset synchronizers' test bypass, where the
+# phase clocks' output budgets would leave it a negative window against
+# test_clk. Those paths are bounded to one test_clk period instead.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports test_mode] \
+  -to [get_ports {win_tready seed_tready luma_tvalid vec_valid reg_ack}]
+
 # Resets
 # rst_n and reg_rst_n pass the bypassed synchronizers straight to the
 # registers. Bound them to one shift period, since the outputs that they gate

@@ -109,6 +109,12 @@ modes = ["shift", "capture"]
 reason = "in shift and capture the reset synchronizers are bypassed, so each reset port acts on its registers directly, under the tester's control"
 
 [[crossing]]
+scheme = "static"
+from = ["test_mode"]
+modes = ["func"]
+reason = "test_mode is static within a mode: the specification stops test_clk for 10 ns around each change, and in func mode it holds the unit clock gates' test enable at 0"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.request_level", "u_reg_port.acknowledge_level"]
 reason = "four-phase request and acknowledge levels between reg_clk and clk, each through a two-stage synchronizer"
@@ -122,6 +128,15 @@ reason = "held from the start of an access until its acknowledge, and captured i
 scheme = "qualified"
 from = ["u_reg_port.core_error", "u_reg_port.core_read_data"]
 reason = "held in the core while the acknowledge level is up, and taken on reg_clk only after the synchronized acknowledge"
+
+# Unread inputs
+# Every writable register is at most 16 bits wide, and the interface
+# specification ignores reserved bits on a write, so nothing reads the upper
+# half of the write data.
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "every writable register is at most 16 bits wide, and reserved bits are ignored on a write"
 
 # Test-mode bench
 # It checks the shift-phase sequence of the RTL, which the main bench must
