@@ -188,3 +188,25 @@ reported before the clock tree. Areas are standard cells without macros
      -
      - 1
      - `closure.rst`
+   * - F1
+     - 2dc46a5 (final database of R1)
+     - whole sign-off run
+     - 57,176
+     - 7,687
+     - -6,118 (shift, test_mode to vec_valid)
+     -
+     - -2.9 (FF)
+     -
+     - 1
+     - `signoff.rst`
+   * - F2
+     - 2dc46a5, test_mode bound in shift and capture
+     - whole sign-off run, SIGNOFF OPEN
+     - 57,176
+     - 7,687
+     - -29.2 (func)
+     - -335
+     - -2.9 (FF)
+     -
+     - 1
+     - `signoff.rst`

@@ -42,12 +42,13 @@ source [file join $sdc_dir dieppe_ports.sdc]
 port_delay input test_clk 0.40 [get_ports {test_mode scan_en}]
 
 # test_mode to the reset-gated outputs
-# test_mode is static within a mode (the specification stops test_clk for
-# 10 ns around each change). It reaches the ready, valid and acknowledge
-# outputs only through the reset synchronizers' test bypass, where the
-# phase clocks' output budgets would leave it a negative window against
-# test_clk. Those paths are bounded to one test_clk period instead.
-set_max_delay 2500 -ignore_clock_latency -from [get_ports test_mode] \
+# test_mode is static within a mode: the specification stops test_clk for
+# 10 ns before and after each change. It reaches the ready, valid and
+# acknowledge outputs only through the reset synchronizers' test bypass,
+# where its test_clk input budget and the outputs' phase-clock budgets
+# leave a negative window. Those paths are bounded to the 10 ns that the
+# stopped clock gives them, input and output budgets included.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports test_mode] \
   -to [get_ports {win_tready seed_tready luma_tvalid vec_valid reg_ack}]
 
 # Resets

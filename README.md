@@ -10,31 +10,36 @@ vectors go to the HEVC encoder's motion estimator. One refiner serves four
 1080i60 channels. It is one flat block in ASAP7 at 1.06 GHz, with 13 SRAM
 macros, about 51,000 cells and staggered-shift scan in 16 chains.
 
-![Placed layout](doc/images/dieppe_placed.png)
+![Routed layout](doc/images/dieppe_routed.png)
 
-The picture shows the placed block: the eight window macros along the north
-edge in facing pairs, the two stripe macros at the east end, and the seed
-and vector macros on the south side.
+The picture shows the routed block (run R1, filled in the final database):
+the eight window macros along the north edge in facing pairs, the two
+stripe macros at the east end, and the seed and vector macros on the south
+side.
 
-**The design is not signed off.** No detailed-routed layout exists yet. The table gives each target of the
-specification against the latest measured figure and the run that gave it
-(runs are listed in `runs/README.rst`).
+**The design is not signed off.** The whole `signoff` run on the routed GDS
+(run F2, recorded in `runs/signoff.rst`) ends in SIGNOFF OPEN: setup and
+hold slack, one clock pin's slew and one routing violation stand open.
+The table gives each target of the specification against the figure that
+the run named measured (runs are listed in `runs/README.rst`; own scripts
+are named as such).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| block interval, four channels, 16 lanes | at most 112 cycles | 108 cycles | bench `workload`, commit 8fa2721 |
-| cells (planned 50,000, ceiling 100,000) | at most 100,000 | 50,799 after synthesis | P5 |
-| setup at SS, 0.63 V, 100 C, all modes | no negative slack | -120 ps at placement (ideal clocks, flow SDC); -423 ps after the clock tree and repair, on a scan link that the flow SDC times as a crossing | P5, C2 |
-| hold at SS and FF, all modes | no negative slack | -52 ps (SS), -34 ps (FF) after repair, flow SDC | C2 |
-| static IR, each rail, 1.25 times peak | 3% (18.9 mV) | shift mode 6.3 mV on a trial database taken to global route; functional not measured | own script, not a final run |
-| SLVT share of cells | at most 32% | 10.7% at placement | P5 |
-| hold buffer area | under 10% of cell area | 2.33% after repair | C2 |
-| utilization | 52% | 49.9% at placement, sized for 52% when finished | P5 |
-| aspect ratio | 1.6:1 | 1.601:1 (core 260.2 x 162.5 um in P4) | P4 |
-| scan chains | 16, four per phase, within 5% | 16 chains of 423 to 424 flops | P5 |
-| port budgets (win, seed, luma, vec, reg) | 40, 45, 50, 65, 40% outside | constrained in every mode; `vec_valid`'s reset gating misses by 119 ps at placement | P5 |
-| memory BIST | expected signature | all 13 signatures as expected (RTL) | bench `bist` |
-| routing, DRC, LVS, extracted timing | clean | global route without overflow; detailed routing, DRC, LVS and extraction not yet run | G1 |
+| block interval, four channels, 16 lanes | at most 112 cycles | 108 cycles | F2 (bench `workload`) |
+| cells (planned 50,000, ceiling 100,000) | at most 100,000 | 51,479 after synthesis; 57,176 in the final database | F2, R1 |
+| setup at SS, 0.63 V, 100 C, all modes | no negative slack | func -29.2 ps (23 endpoints: `window_fetch.projection_next`, and `vector_out`'s output register from `vec_ready`); shift and capture met | F2 |
+| hold at SS and FF, all modes | no negative slack | func -2.9 ps at FF (7 endpoints, `vec_ready` to `vector_out`'s output register); shift and capture met | F2 |
+| static IR, each rail, 1.25 times peak | 3% (18.9 mV) | functional 8.38 mV (1.33%) at the workload's 58.9 mW, against 2.4%; shift mode in `runs/signoff.rst` | F1, own script |
+| SLVT share of cells | at most 32% | 11.45% | own script on the final database |
+| hold buffer area | under 10% of cell area | 3.00% (3,158 buffers) | own script on the final database |
+| utilization | 52% | 50.98%, outside the one-point tolerance (missed) | own script on the final database |
+| aspect ratio | 1.6:1 | core 260.28 x 162.54 um (1.601:1), die 264.60 x 166.86 um | R1 |
+| scan chains | 16, four per phase, within 5% | 16 chains of 423 to 424 flops; each shifts 424 bits on its own phase in the final netlist | own scripts on the final netlist |
+| port budgets (win, seed, luma, vec, reg) | 40, 45, 50, 65, 40% outside | met in every mode but the paths in the setup and hold rows | F2 |
+| memory BIST | expected signature | bench `bist` passes on the final netlist | F2 (gatesim) |
+| clock-pin slew | 60 ps at the typical corner | 62.7 ps at one pin (`window_fetch.read_rotation[6]`), the other 6,787 within | F2 |
+| routing, DRC, LVS | clean | one Metal Spacing violation on M4 at a stripe macro's pin; DRC and LVS pass | F2 |
 
 What is open, with figures, is listed in `signoff/pending`.
 
