@@ -72,9 +72,23 @@ Other checks
      - ``python3 model/test_model.py`` (``--all-mutants``)
    * - four-state simulation: no control output unknown after reset
      - ``tests/xcheck/run.sh``
-   * - scan shift through every chain of the stitched netlist, each chain
-       moving only on its own phase
+   * - scan shift through every chain of the stitched or the final
+       netlist, each chain moving only on its own phase
      - ``tests/scan/run.sh``
+
+
+Results on the frozen RTL
+-------------------------
+
+In the whole sign-off run F2 (``runs/signoff.rst``), on the RTL frozen at
+``dc995d0`` and the routed design: the bench passes all 17 items on the
+RTL; gate-level simulation passes 24 of 24 items, every run on the
+synthesized and on the final netlist from three random starts and from all
+ones, the ``bist`` run with the expected signatures of all 13 macros among
+them; coverage reaches 99.4% of lines and 99.0% of branches by the design's
+own bench; the mutant check catches 93.3% of all mutants and 100% of those
+in control logic. The scan shift simulation passes on the final netlist:
+each of the 16 chains reproduces 424 bits on its own phase.
 
 
 Known weaknesses

@@ -200,7 +200,7 @@ reported before the clock tree. Areas are standard cells without macros
      - 1
      - `signoff.rst`
    * - F2
-     - 2dc46a5, test_mode bound in shift and capture
+     - 4a9992b (test_mode bound in shift and capture), database of 2dc46a5
      - whole sign-off run, SIGNOFF OPEN
      - 57,176
      - 7,687

@@ -4,7 +4,8 @@ Sign-off of the routed design
 Runs F1 and F2 are whole ``signoff run signoff/dieppe.toml --record`` runs
 (sign-off 1.6d) on the final database of R1 (``6_final.odb`` and
 ``6_final.gds`` from commit ``2dc46a5``'s flow), in the func, shift and
-capture modes at the SS, TT and FF corners. F2 is the one recorded in
+capture modes at the SS, TT and FF corners. F2 ran with the constraints
+and configuration of commit ``4a9992b`` and is the one recorded in
 ``runs/signoff.csv``.
 
 Run F1
