@@ -89,8 +89,12 @@ Figures of F2 (``report.json``)::
   wire_length_um         518489
 
 The macro power reads 41.71 mW, against the 41.5 mW that the specification
-gives the 13 macros and that the project's Liberty copies are meant to
-yield; the 0.21 mW between them was not traced in this session.
+gives the 13 macros. Sign-off's per-instance table (``power/instances.tsv``)
+gives the 13 macros 0.0 mW of internal power and 0.0 mW of leakage from the
+project's Liberty copies, and 0.209 mW of switching power, which is the
+power of the nets that the macros' read-data outputs drive, charged to
+their driver; the stated 41.5 mW comes on top of that. So each macro
+draws exactly its stated figure, and the 0.21 mW is wiring.
 
 The worst setup and hold path of each mode is in ``runs/signoff_paths.txt``
 (written by ``scripts/signoff_excerpts.py`` from F2's timing folder).
