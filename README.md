@@ -67,8 +67,13 @@ runs `signoff` on the lock, the design, the testbench, its coverage and its
 mutants, and in its early mode on the placed database. Coverage is part of
 it from RTL freeze on.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS, runs the
-full sign-off and the project's own checks.
+`make signoff` rebuilds every stage from a clean checkout to GDS (about an
+hour and a half on 8 threads, sign-off and own checks included), runs the full sign-off and the project's own checks,
+and fails at the end if any of them failed: today the utilization check
+does (50.98% against 52%, listed in `signoff/pending`). `signoff` itself
+ends in SIGNOFF OPEN while the open checks stay listed there.
+`scripts/signoff_excerpts.py` writes the worst setup and hold path of each
+mode from a sign-off run's timing folder.
 
 | folder | contents |
 |---|---|
