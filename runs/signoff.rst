@@ -131,3 +131,13 @@ From the measured final areas (7,686.6 um2 of cells, 177.3 um2 of taps,
 of 41,476 um2, 257.61 x 161.00 um at 1.6:1, and a die of 261.93 x 165.32 um
 with the 2.16 um margin of this floorplan. The routed core is 260.28 x
 162.54 um (50.98%).
+
+The reset gating of ``vec_valid``
+---------------------------------
+
+The design review's gating of the ready and valid outputs by the
+asserting reset, bounded to 330 ps from the ``rst_n`` pin to the
+``vec_valid`` pin, meets its bound on the extracted routed design: in F2's
+func mode at SS, ``rst_n`` to ``vec_valid`` has +42.7 ps of slack
+(``timing/func/SS/sta.tsv``). It read -31 to -35 ps after repair (C3, C5)
+and -0.9 ps at global route (G2).
