@@ -16,7 +16,7 @@ fi
 
 build=build/xcheck
 mkdir -p "$build"
-kit_cells="${FLOW_HOME:?FLOW_HOME must point at the flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+kit_cells="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
 # The package goes first, for the bench as well as the RTL. Specify blocks
 # are left out, so that the kit cells act without timing checks.
