@@ -13,10 +13,12 @@
     "rtl/window_load.sv",
     "rtl/seed_load.sv",
     "rtl/luma_out.sv",
+    "rtl/ready_select.sv",
     "rtl/vector_out.sv",
     "rtl/bilinear_tap.sv",
     "rtl/absolute_difference.sv",
     "rtl/sad_tree.sv",
+    "rtl/select_register.sv",
     "rtl/window_fetch.sv",
     "rtl/match_array.sv",
     "rtl/select.sv",

@@ -46,31 +46,40 @@ module luma_out (
   // only selects between two next states that do not depend on it. A beat
   // is taken exactly at an edge with valid and ready both 1. Keep any new
   // logic off this select, because the port leaves little time inside.
+  logic [3:0]   state_taken;
+  logic [3:0]   state_held;
+  logic [3:0]   state_next;
+  logic [127:0] data_taken;
+  logic [127:0] data_held;
+  logic [127:0] data_next;
+
+  assign state_taken = core_reset_n ? {block_in | skid_valid, block_in & block_first,
+                                       block_in ? 1'b0 : skid_valid & skid_last, block_in} : 4'b0000;
+  assign state_held = core_reset_n ? {block_in | output_valid, block_in ? block_first : output_first,
+                                      block_in ? 1'b0 : output_last, block_in | skid_valid} : 4'b0000;
+  assign data_taken = block_in ? block_data[127:0] : skid_data;
+  assign data_held = block_in ? block_data[127:0] : output_data;
+
+  ready_select #(.WIDTH(4)) u_state_select (
+    .ready (luma_tready),
+    .taken (state_taken),
+    .held  (state_held),
+    .next  (state_next)
+  );
+
+  ready_select #(.WIDTH(128)) u_data_select (
+    .ready (luma_tready),
+    .taken (data_taken),
+    .held  (data_held),
+    .next  (data_next)
+  );
+
   always_ff @(posedge core_clock) begin
-    if (!core_reset_n) begin
-      output_valid <= 1'b0;
-      output_first <= 1'b0;
-      output_last <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (luma_tready) begin
-      output_valid <= block_in | skid_valid;
-      output_first <= block_in & block_first;
-      output_last <= block_in ? 1'b0 : skid_valid & skid_last;
-      skid_valid <= block_in;
-    end else begin
-      output_valid <= block_in | output_valid;
-      output_first <= block_in ? block_first : output_first;
-      output_last <= block_in ? 1'b0 : output_last;
-      skid_valid <= block_in | skid_valid;
-    end
+    {output_valid, output_first, output_last, skid_valid} <= state_next;
   end
 
   always_ff @(posedge data_clock) begin
-    if (luma_tready) begin
-      output_data <= block_in ? block_data[127:0] : skid_data;
-    end else begin
-      output_data <= block_in ? block_data[127:0] : output_data;
-    end
+    output_data <= data_next;
   end
 
   // hold the second beat of the block

@@ -38,25 +38,38 @@ module vector_out (
   // only selects between two next states that do not depend on it. A word
   // is taken exactly at an edge with valid and ready both 1. Keep any new
   // logic off this select, because the port leaves little time inside.
+  logic [1:0]  state_taken;
+  logic [1:0]  state_held;
+  logic [1:0]  state_next;
+  logic [31:0] data_taken;
+  logic [31:0] data_held;
+  logic [31:0] data_next;
+
+  assign state_taken = core_reset_n ? {skid_valid | block_in, 1'b0} : 2'b00;
+  assign state_held = core_reset_n ? {output_valid | block_in, skid_valid | (output_valid & block_in)} : 2'b00;
+  assign data_taken = skid_valid ? skid_data : block_data;
+  assign data_held = output_valid ? output_data : block_data;
+
+  ready_select #(.WIDTH(2)) u_state_select (
+    .ready (vec_ready),
+    .taken (state_taken),
+    .held  (state_held),
+    .next  (state_next)
+  );
+
+  ready_select #(.WIDTH(32)) u_data_select (
+    .ready (vec_ready),
+    .taken (data_taken),
+    .held  (data_held),
+    .next  (data_next)
+  );
+
   always_ff @(posedge core_clock) begin
-    if (!core_reset_n) begin
-      output_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (vec_ready) begin
-      output_valid <= skid_valid | block_in;
-      skid_valid <= 1'b0;
-    end else begin
-      output_valid <= output_valid | block_in;
-      skid_valid <= skid_valid | (output_valid & block_in);
-    end
+    {output_valid, skid_valid} <= state_next;
   end
 
   always_ff @(posedge data_clock) begin
-    if (vec_ready) begin
-      output_data <= skid_valid ? skid_data : block_data;
-    end else begin
-      output_data <= output_valid ? output_data : block_data;
-    end
+    output_data <= data_next;
   end
 
   // park an offered word in the skid entry

@@ -261,8 +261,8 @@ module window_fetch
   logic                    middle_valid;
   logic [TICKET_WIDTH-1:0] middle_ticket;
   logic [1:0][1:0]              middle_fraction_y;
-  logic [1:0][3:0]         middle_first_select;
-  logic [1:0][4:0]         middle_second_select;
+  logic [1:0][3:0]         first_select_next;
+  logic [1:0][4:0]         second_select_next;
   logic [1:0][1:0][7:0][9:0] newest_row;
   logic [1:0][1:0][7:0][9:0] middle_row;
   logic [1:0][1:0][7:0][9:0] oldest_row;
@@ -292,6 +292,8 @@ module window_fetch
   for (genvar field = 0; field < 2; field++) begin : g_select
     assign first_start[field] = newest_odd_line[field] ? 3'd3 - {1'b0, newest_ticket[1:0]} : 3'd2 - {2'b0, newest_ticket[0]};
     assign second_start[field] = first_start[field] + {2'b0, newest_fraction_y[field][1]};
+    assign first_select_next[field] = 4'(5'd1 << first_start[field]);
+    assign second_select_next[field] = 5'd1 << second_start[field];
   end
 
   always_ff @(posedge core_clock) begin
@@ -300,10 +302,6 @@ module window_fetch
     newest_odd_line <= span_odd_line;
     middle_ticket <= newest_ticket;
     middle_fraction_y <= newest_fraction_y;
-    for (int field = 0; field < 2; field++) begin
-      middle_first_select[field] <= 4'(5'd1 << first_start[field]);
-      middle_second_select[field] <= 5'd1 << second_start[field];
-    end
   end
 
   for (genvar field = 0; field < 2; field++) begin : g_history
@@ -348,12 +346,23 @@ module window_fetch
     assign fraction = middle_fraction_y[field];
 
     for (genvar pixel = 0; pixel < 8; pixel++) begin : g_pixel
+      logic [3:0]  first_select;
+      logic [4:0]  second_select;
       logic [9:0]  first_near;
       logic [9:0]  first_far;
       logic [9:0]  second_near;
       logic [9:0]  second_far;
       logic [11:0] first_sum;
       logic [11:0] second_sum;
+
+      // Register the line selects once for each pixel. One copy for the
+      // whole blend drove 1,600 gates through a buffer tree and missed at
+      // the slow corner, and flat synthesis would merge the copies again.
+      select_register #(.WIDTH(9)) u_select (
+        .clock (core_clock),
+        .next  ({second_select_next[field], first_select_next[field]}),
+        .value ({second_select, first_select})
+      );
 
       assign stack[0][pixel] = oldest_row[field][0][pixel];
       assign stack[1][pixel] = oldest_row[field][1][pixel];
@@ -369,11 +378,11 @@ module window_fetch
 
       for (genvar line = 0; line < 5; line++) begin : g_line
         if (line < 4) begin : g_first
-          assign first_near_term[line] = {10{middle_first_select[field][line]}} & stack[line][pixel];
-          assign first_far_term[line] = {10{middle_first_select[field][line]}} & stack[line + 1][pixel];
+          assign first_near_term[line] = {10{first_select[line]}} & stack[line][pixel];
+          assign first_far_term[line] = {10{first_select[line]}} & stack[line + 1][pixel];
         end
-        assign second_near_term[line] = {10{middle_second_select[field][line]}} & stack[line][pixel];
-        assign second_far_term[line] = {10{middle_second_select[field][line]}} & stack[line + 1][pixel];
+        assign second_near_term[line] = {10{second_select[line]}} & stack[line][pixel];
+        assign second_far_term[line] = {10{second_select[line]}} & stack[line + 1][pixel];
       end
 
       assign first_near = first_near_term[0] | first_near_term[1] | first_near_term[2] | first_near_term[3];
