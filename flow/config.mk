@@ -23,10 +23,13 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_REPEATABLE_BUILD = 1
 
-# Keep the east outputs' reset synchronizer as a module of its own. It is
-# equal to the core's, and flat synthesis would merge the two. The front end
-# names each instance's module after its path.
-export SYNTH_KEEP_MODULES = reset_synchronizer$$dieppe.u_clock_reset.u_east_reset_sync
+# Keep the east outputs' reset synchronizer and the window blend's select
+# copies as modules of their own. Each equals another, and flat synthesis
+# would merge them. The front end names each instance's module after its
+# path.
+export SYNTH_KEEP_MODULES = reset_synchronizer$$dieppe.u_clock_reset.u_east_reset_sync \
+  $(foreach field,0 1,$(foreach pixel,0 1 2 3 4 5 6 7,\
+    select_register$$dieppe.u_refiner.u_window_fetch.g_vertical[$(field)].g_pixel[$(pixel)].u_select))
 
 # The first Vt named gives the flops and clock buffers. RVT stays for the
 # clock gate wrapper's ICGx1_ASAP7_75t_R, and ABC takes SLVT only on its
@@ -42,15 +45,18 @@ export ABC_AREA = 0
 
 # Floorplan
 export CORE_UTILIZATION = 52
-# A trial of the full design grew from 6,964 um2 of cells after the scan
-# swap to about 8,190 after the clock tree and hold repair, with 169 um2 of
-# taps, so the core is sized for 1.18 times the swapped area.
-export CELL_AREA_GROWTH = 1.18
+# Run R1 grew from 7,042.5 um2 of cells after the scan swap to 7,863.9 um2
+# of cells and taps when routed, so the core is sized for 1.12 times the
+# swapped area. Sizing half a point over the target keeps the die inside
+# its goal of 42,500 to 43,350 um2 after rounding to rows and sites.
+export CELL_AREA_GROWTH = 1.12
+export SIZING_UTILIZATION = 52.5
 export CORE_ASPECT_RATIO = 0.625
 export UTILIZATION_TOLERANCE = 2
 export WINDOW_CHANNEL = 14
 export MACRO_ROW_CLEARANCE = 14
 export MACRO_HALO = 4
+export STRIPE_GAP_ROWS = 8
 export CHANNEL_DENSITY = 50
 export HALO_DENSITY = 30
 export MIN_ROUTING_LAYER = M2

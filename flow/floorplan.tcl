@@ -48,8 +48,8 @@ puts [format "floorplan: cells %.1f um2 after scan swap (scan adds %.1f), macros
 # The clock tree, timing repair, hold buffers and taps add to the cells
 # after this point, so the core is sized for the grown area.
 set final_cell_area [expr { $cell_area * $::env(CELL_AREA_GROWTH) }]
-puts [format "floorplan: sizing for %.1f um2 of cells when finished" $final_cell_area]
-set core_area [expr { ($final_cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0) }]
+puts [format "floorplan: sizing for %.1f um2 of cells when finished, at %s%%" $final_cell_area $::env(SIZING_UTILIZATION)]
+set core_area [expr { ($final_cell_area + $macro_area) / ($::env(SIZING_UTILIZATION) / 100.0) }]
 set core_width [expr { sqrt($core_area / $::env(CORE_ASPECT_RATIO)) }]
 set core_height [expr { $core_width * $::env(CORE_ASPECT_RATIO) }]
 set core_width [expr { round($core_width * $dbu / $site_width) * $site_width }]
@@ -133,10 +133,14 @@ set width [[[dict get $stripe 0] getMaster] getWidth]
 set height [[[dict get $stripe 0] getMaster] getHeight]
 set x [expr { [$core xMax] - $width }]
 set x [expr { [$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width }]
-set y [expr { [$core yMax] - 2 * $height }]
+# Keep a gap of a few rows between the two. Abutted, the pins beside their
+# shared edge were reached through one spot, and detailed routing left a
+# spacing violation there. Tapping leaves no row in the gap.
+set gap [expr { $::env(STRIPE_GAP_ROWS) * $row_height }]
+set y [expr { [$core yMax] - 2 * $height - $gap }]
 set y [expr { [$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height }]
 place [dict get $stripe 1] $x $y R0
-place [dict get $stripe 0] $x [expr { $y + $height }] R0
+place [dict get $stripe 0] $x [expr { $y + $height + $gap }] R0
 if { $x - $window_right < $channel } {
   utl::error FLW 103 "the core is too narrow for the window and stripe macros"
 }

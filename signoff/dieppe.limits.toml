@@ -90,3 +90,11 @@ top_layer = "M7"
 [[goal]]
 figure = "bench_block_cycles"
 max = 112
+
+# outline at 52% utilization, from the finished block's measured area of
+# 21,568 um2 (cells, taps and macros): core 257.6 x 161.0 um at 1.6:1, die
+# 261.9 x 165.3 um; the bounds are 53% and 52% with room for the row grid
+[[goal]]
+figure = "die_area_um2"
+min = 42500
+max = 43350
