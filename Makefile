@@ -205,7 +205,7 @@ signoff: $(RESULTS)/6_final.gds $(MACRO_LIBS) check-power-sources
 	scripts/metrics/vt_share.py $(RESULTS)/6_final.odb || status=1; \
 	scripts/metrics/hold_buffers.py $(RESULTS)/6_final.odb || status=1; \
 	python3 scripts/metrics/chain_balance.py $(RESULTS)/3_1_scan_chains.json || status=1; \
-	python3 scripts/metrics/clock_tree.py $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
+	python3 scripts/metrics/clock_tree.py $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics || status=1; \
 	python3 scripts/ir/shift_ir.py $(RESULTS)/6_final.v $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics/SS.spef \
 	  --signoff-report $(SIGNOFF_OUT)/report.json || status=1; \
 	echo "make: signoff $$( [ $$status = 0 ] && echo passed || echo failed )"; \

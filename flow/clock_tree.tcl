@@ -209,6 +209,148 @@ foreach root [list $core_root $register_root] {
 }
 estimate_parasitics -placement
 
+# Mend the slew on every pin of the trees
+# Sign-off holds every clock pin to 60 ps at the typical corner, and the
+# mode constraints hold every pin of the trees to 60 ps at every corner.
+# The builder is aimed at 50 ps at the slow corner, yet in run F2 its own
+# trunks and the unit gates' outputs reached up to 137 ps once routed, at
+# buffer and gate inputs that the builder does not check. Pins over the
+# mend limit on placement estimates take a stronger driver, and where the
+# slew comes from a long wire, or the driver is at its strongest, a
+# repeater for each group of them within 20 um, halfway to the driver
+# when the group lies far from it. Routed slews read up to 17% over their
+# estimates at the 99th percentile in F2, hence the lower mend limit.
+set stronger {
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R
+  ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R
+  ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R
+  ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+}
+set mend_limit 45.0
+
+# List every input pin of the clock trees
+# The trees are followed from the clock ports through every cell whose
+# output carries a clock, so buffers, gates, multiplexers and clock pins
+# all count.
+proc clock_tree_loads { } {
+  set block [ord::get_db_block]
+  set queue [lmap port {clk test_clk reg_clk} { [$block findBTerm $port] getNet }]
+  set seen {}
+  set loads {}
+  while { [llength $queue] } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] != "INPUT" || [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
+        continue
+      }
+      lappend loads $iterm
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] isBlock] } {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if { [$output getIoType] == "OUTPUT" && [$output getNet] != "NULL"
+             && [llength [get_property [sta::find_pin [pin_name $output]] clocks]] } {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+# Group pins that lie within a radius (in database units) of a group's first pin
+proc cluster_pins { pins radius } {
+  set clusters {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set joined 0
+    for { set index 0 } { $index < [llength $clusters] } { incr index } {
+      lassign [lindex $clusters $index] first_x first_y members
+      if { abs($x - $first_x) + abs($y - $first_y) <= $radius } {
+        lappend members $pin
+        lset clusters $index [list $first_x $first_y $members]
+        set joined 1
+        break
+      }
+    }
+    if { !$joined } {
+      lappend clusters [list $x $y [list $pin]]
+    }
+  }
+  return [lmap cluster $clusters { lindex $cluster 2 }]
+}
+
+proc mend_slew { limit rounds } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  for { set round 0 } { $round < $rounds } { incr round } {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set over {}
+    set count 0
+    set worst 0.0
+    foreach iterm [clock_tree_loads] {
+      set pin [sta::find_pin [pin_name $iterm]]
+      set slew [get_property $pin slew_max]
+      set worst [expr { max($worst, $slew) }]
+      if { $slew > $limit } {
+        dict lappend over [[$iterm getNet] getName] $pin
+        incr count
+      }
+    }
+    puts [format "cts: slew round %d, worst %.1f ps, %d tree pins on %d nets over %.0f ps" \
+      $round $worst $count [dict size $over] $limit]
+    if { !$count } {
+      break
+    }
+
+    set upsized 0
+    set repeaters 0
+    dict for {net_name pins} $over {
+      set net [$block findNet $net_name]
+      set driver [driver_inst $net]
+      if { $driver == "NULL" } {
+        continue
+      }
+      set master [[$driver getMaster] getName]
+      set net_worst [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
+      if { [dict exists $::stronger $master] && $net_worst < 1.3 * $limit } {
+        $driver swapMaster [[ord::get_db] findMaster [dict get $::stronger $master]]
+        incr upsized
+        continue
+      }
+      lassign [$driver getLocation] source_x source_y
+      foreach cluster [cluster_pins $pins [expr { 20 * $dbu }]] {
+        lassign [centroid [lmap pin $cluster { sta::sta_to_db_pin $pin }]] x y
+        if { abs($x - $source_x) + abs($y - $source_y) > 40 * $dbu } {
+          set x [expr { ($x + $source_x) / 2 }]
+          set y [expr { ($y + $source_y) / 2 }]
+        }
+        set name "clock_local_[clock clicks]"
+        insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $cluster \
+          -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+          -buffer_name $name -net_name ${name}_net
+        incr repeaters
+      }
+    }
+    puts "cts: slew round $round, upsized $upsized drivers, added $repeaters repeaters"
+    global_connect
+    detailed_placement
+  }
+  estimate_parasitics -placement
+}
+
+mend_slew $mend_limit 6
+
 # Group the sinks by the pin that the balancing delays
 set groups {}
 dict for {key gate} $gates {
@@ -497,7 +639,7 @@ for { set round 0 } { $round < 4 } { incr round } {
   dict for {inst entry} $offsets {
     lassign $entry clock pin values
     set slow [dict get $values slow]
-    if { $slow > 15.0 && [dict get $port_sides $inst] == "input" } {
+    if { $slow > 10.0 && [dict get $port_sides $inst] == "input" } {
       set iterm [sta::sta_to_db_pin $pin]
       dict lappend early [[$iterm getNet] getName] [list $iterm $slow]
     }
@@ -573,97 +715,8 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# Mend the clock-pin slew
-# Sign-off holds every clock pin to 60 ps at the typical corner. The
-# builder is aimed at 50 ps at the slow corner, yet some leaves reach
-# registers in the macro channels from clusters outside. In each round the
-# drivers of pins over 50 ps at slow take the next drive up, and the pins
-# still over take buffers of their own, one for each group of them within
-# 20 um of each other, so that no new buffer drives a long wire.
-set stronger {
-  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
-  BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-  ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R
-  ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R
-  ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R
-  ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
-}
-
-proc slow_clock_pins { limit } {
-  sta::worst_slack_cmd max
-  set pins {}
-  foreach pin [sta::all_registers -clock_pins] {
-    if { [get_property $pin slew_max] > $limit } {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-# Group pins that lie within a radius (in database units) of a group's first pin
-proc cluster_pins { pins radius } {
-  set clusters {}
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    set joined 0
-    for { set index 0 } { $index < [llength $clusters] } { incr index } {
-      lassign [lindex $clusters $index] first_x first_y members
-      if { abs($x - $first_x) + abs($y - $first_y) <= $radius } {
-        lappend members $pin
-        lset clusters $index [list $first_x $first_y $members]
-        set joined 1
-        break
-      }
-    }
-    if { !$joined } {
-      lappend clusters [list $x $y [list $pin]]
-    }
-  }
-  return [lmap cluster $clusters { lindex $cluster 2 }]
-}
-
-for { set round 0 } { $round < 3 } { incr round } {
-  set upsized {}
-  foreach pin [slow_clock_pins 50.0] {
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if { [llength $driver] != 1 } {
-      continue
-    }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    set master [[$inst getMaster] getName]
-    if { [dict exists $stronger $master] && $inst ni $upsized } {
-      $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
-      lappend upsized $inst
-    }
-  }
-  detailed_placement
-  estimate_parasitics -placement
-
-  set far {}
-  foreach pin [slow_clock_pins 50.0] {
-    dict lappend far [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-  set local 0
-  dict for {net pins} $far {
-    foreach cluster [cluster_pins $pins [expr { 20 * $dbu }]] {
-      set iterms [lmap pin $cluster { sta::sta_to_db_pin $pin }]
-      lassign [centroid $iterms] x y
-      set name "clock_local_[clock clicks]"
-      insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $cluster \
-        -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-        -buffer_name $name -net_name ${name}_net
-      incr local
-    }
-  }
-  puts "cts: slew round $round, upsized [llength $upsized] clock drivers, [llength [concat {*}[dict values $far]]] pins on $local local buffers"
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
-  if { ![llength $upsized] && !$local } {
-    break
-  }
-}
+# Mend again below the port registers' delay buffers
+mend_slew $mend_limit 4
 check_placement -verbose
 
 # Report the port registers' spread about the mean
@@ -733,19 +786,13 @@ foreach corner {slow fast} {
   }
 }
 
-# Report the slew at every clock pin at the slow corner
+# Report the slew at every pin of the trees at the slow corner
 set slew_limit 60.0
-set sinks {}
-dict for {key group} $groups {
-  lappend sinks {*}[lindex $group 1]
-}
-dict for {name old_net} $macro_clocks {
-  lappend sinks [[$block findInst $name] findITerm clk]
-}
 set worst 0.0
 set worst_pin {}
 set over 0
-foreach iterm $sinks {
+set tree_pins [clock_tree_loads]
+foreach iterm $tree_pins {
   set slew [get_property [sta::find_pin [pin_name $iterm]] slew_max]
   if { $slew > $worst } {
     set worst $slew
@@ -755,9 +802,9 @@ foreach iterm $sinks {
     incr over
   }
 }
-lappend lines [format "slow  slew       %d clock pins, worst %.1f ps at %s, %d over %.0f ps" \
-  [llength $sinks] $worst $worst_pin $over $slew_limit]
-lappend figures clock_pins [llength $sinks] clock_slew_slow_ps [format %.1f $worst] clock_slew_over $over
+lappend lines [format "slow  slew       %d tree pins, worst %.1f ps at %s, %d over %.0f ps" \
+  [llength $tree_pins] $worst $worst_pin $over $slew_limit]
+lappend figures clock_tree_pins [llength $tree_pins] clock_slew_slow_ps [format %.1f $worst] clock_slew_over $over
 
 set report [open $::env(REPORTS_DIR)/4_1_cts_clocks.rpt w]
 foreach line $lines {

@@ -20,6 +20,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 # ready, valid and acknowledge gates.
 set sta_preset_clear_arcs_enabled 1
 
+# Clock slew
+# Sign-off holds every clock pin to 60 ps at the typical corner. The tree is
+# built to the same value at the slow corner, on every pin of the tree.
+set_max_transition 60 -clock_path [all_clocks]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 10 [all_outputs]

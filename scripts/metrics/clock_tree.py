@@ -9,11 +9,11 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 MODES = ["func", "shift", "capture"]
-CORNERS = ["slow", "fast"]
+CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 
 parser = argparse.ArgumentParser(prog="clock_tree", description="clock figures per mode and corner, one corner a session")
 parser.add_argument("odb", help="routed database")
-parser.add_argument("spef", help="parasitics extracted from that database")
+parser.add_argument("parasitics", help="folder of SS.spef, TT.spef and FF.spef extracted from that database")
 parser.add_argument("--sdc-dir", default=str(ROOT / "sdc"), help="folder of dieppe_<mode>.sdc")
 parser.add_argument("--out", default=str(ROOT / "build/metrics/clock_tree"), help="folder for logs and the constraints as read")
 parser.add_argument("--max-skew-ps", type=float, help="limit on each clock's skew, if one is set")
@@ -29,7 +29,8 @@ def cannot_run(reason):
 # Check the inputs
 out = Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
-for path in (args.odb, args.spef):
+spefs = {corner: Path(args.parasitics) / f"{process}.spef" for corner, process in CORNERS.items()}
+for path in [args.odb, *spefs.values()]:
     if not os.path.isfile(path):
         cannot_run(f"no file at {path}")
 sdcs = {mode: Path(args.sdc_dir) / f"dieppe_{mode}.sdc" for mode in MODES}
@@ -40,7 +41,6 @@ for sdc in sdcs.values():
 # Run one session for each mode and corner
 clocks = {}
 misses = []
-unjudged = []
 for mode in MODES:
     for corner in CORNERS:
         log = out / f"{mode}.{corner}.log"
@@ -48,7 +48,7 @@ for mode in MODES:
         environment = os.environ | {
             "FLOW_HOME": os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
             "CLOCK_TREE_ODB": os.path.abspath(args.odb),
-            "CLOCK_TREE_SPEF": os.path.abspath(args.spef),
+            "CLOCK_TREE_SPEF": str(spefs[corner].resolve()),
             "CLOCK_TREE_SDC": str(sdcs[mode].resolve()),
             "CLOCK_TREE_MODE": mode,
             "CLOCK_TREE_CORNER": corner,
@@ -65,6 +65,7 @@ for mode in MODES:
         limits = {}
         worst = {}
         over = []
+        pins = {}
         for words in lines:
             if words[0] == "CLOCK" and words[3] != "0":
                 fields = dict(zip(words[2::2], words[3::2]))
@@ -75,15 +76,18 @@ for mode in MODES:
                 worst[words[1]] = float(words[2])
             elif words[0] == "SLEW_OVER":
                 over.append(words[1:])
+            elif words[0] == "SLEW_PINS":
+                pins[words[1]] = int(words[2])
 
-        # Judge the clock-path slew where the constraints set a limit
+        # Judge the clock-path slew against the limit of each clock
         if not limits:
-            unjudged.append(f"{mode}/{corner}")
-            print(f"clock_tree: {mode} {corner}: the constraints set no clock-path max transition, so no slew is judged")
+            print(f"clock_tree: {mode} {corner}: the constraints set no clock-path max transition")
+            misses.append(f"no slew limit {mode} {corner}")
         for name, limit in sorted(limits.items()):
             if name not in worst:
                 print(f"clock_tree: {mode} {corner}: {name} has a clock-path slew limit but reaches no pin")
                 continue
+            print(f"clock_tree: {mode} {corner}: {name} slew read at {pins.get(name, 0)} pins")
             verdict = "PASS" if worst[name] <= limit else "FAIL"
             count = sum(1 for entry in over if entry[0] == name)
             print(f"clock_tree: {mode} {corner}: {name} clock-path slew worst {worst[name]:.1f} ps, limit {limit:g} ps, {count} pins over: {verdict}")
@@ -110,7 +114,4 @@ for name, limit in (("skew", args.max_skew_ps), ("insertion delay", args.max_ins
 if misses:
     print(f"clock_tree: FAIL: {'; '.join(misses)}")
     sys.exit(1)
-if len(unjudged) == len(MODES) * len(CORNERS) and args.max_skew_ps is None and args.max_insertion_ps is None:
-    print("clock_tree: NOT JUDGED: no mode sets a clock-path slew limit and no skew or insertion limit was given")
-    sys.exit(0)
-print("clock_tree: PASS" + (f", slew not judged in {', '.join(unjudged)}" if unjudged else ""))
+print("clock_tree: PASS")

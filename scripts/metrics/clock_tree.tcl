@@ -8,7 +8,7 @@ puts "clock_tree: $mode mode, $corner corner"
 # Read the corner's cells and the macros
 # Only one corner is loaded, because with several in one session the
 # latencies of generated clocks mix the corners.
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS typical TT fast FF} $corner]
 foreach group {AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz SIMPLE_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib} {
   foreach flavor {LVT RVT SLVT} {
     read_liberty $kit/asap7sc7p5t_[string map [list % ${flavor}_$process] $group]
@@ -76,17 +76,17 @@ close $stream
 
 # Read the slew at every pin that carries a clock
 if {[dict size $limits]} {
-  set pins 0
+  set pins {}
   set worst {}
   foreach pin [get_pins -hierarchical *] {
     set clocks [get_property $pin clocks]
     if {![llength $clocks]} {
       continue
     }
-    incr pins
     set slew [get_property $pin slew_max]
     foreach clock $clocks {
       set name [get_name $clock]
+      dict incr pins $name
       if {[dict exists $limits $name] && $slew > [dict get $limits $name]} {
         puts "SLEW_OVER $name [get_full_name $pin] $slew [dict get $limits $name]"
       }
@@ -95,7 +95,9 @@ if {[dict size $limits]} {
       }
     }
   }
-  puts "SLEW_PINS $pins"
+  dict for {name count} $pins {
+    puts "SLEW_PINS $name $count"
+  }
   dict for {name value} $worst {
     puts "SLEW_WORST $name $value"
   }
