@@ -208,8 +208,13 @@ signoff: $(RESULTS)/6_final.gds $(MACRO_LIBS) check-power-sources
 	python3 scripts/metrics/clock_tree.py $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
 	python3 scripts/ir/shift_ir.py $(RESULTS)/6_final.v $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics/SS.spef \
 	  --signoff-report $(SIGNOFF_OUT)/report.json || status=1; \
+	ARRIVAL_ODB=$(RESULTS)/6_final.odb ARRIVAL_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/metrics/test_pin_arrival.tcl || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	echo "make: signoff $$( [ $$status = 0 ] && echo passed || echo failed )"; \
 	exit $$status
+
+include flow/handoff.mk
 
 .PHONY: clean
 clean:

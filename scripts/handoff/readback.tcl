@@ -1,0 +1,126 @@
+# Read the hand-off views back
+
+source [file dirname [info script]]/views.tcl
+set out $::env(HANDOFF_OUT)
+set lef $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $lef/asap7_tech_1x_201209.lef
+
+if { $::env(HANDOFF_CHECK) eq "netlist" } {
+  set mode $::env(HANDOFF_MODE)
+  set corner $::env(HANDOFF_CORNER)
+
+  # Link the netlist on the kit's cells and the macros
+  foreach name {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a} {
+    read_lef $lef/$name.lef
+  }
+  foreach macro $macros {
+    read_lef $lef/$macro.lef
+  }
+  read_corner_libraries $corner
+  read_verilog $out/dieppe.v
+  link_design dieppe
+  set ports {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    lappend ports "[$port getName] [$port getIoType]"
+  }
+  set stream [open $out/work/ports.txt w]
+  puts $stream [join [lsort $ports] \n]
+  close $stream
+  puts "readback: netlist dieppe.v linked, [llength [get_cells *]] instances, [llength $ports] ports"
+
+  # Read the mode's constraints
+  puts "readback: reading sdc/dieppe_$mode.sdc"
+  read_sdc $out/sdc/dieppe_$mode.sdc
+  puts "readback: sdc/dieppe_$mode.sdc read, [llength [all_clocks]] clocks"
+
+  # Read the corner's parasitics and count what they leave out
+  read_parasitics $out/spef/dieppe_$corner.spef
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set found [regexp -all -inline {Found (\d+)} $text]
+  if { [llength $found] != 4 } {
+    error "readback: cannot read the annotation report:\n$text"
+  }
+  set unannotated [expr { [lindex $found 1] + [lindex $found 3] }]
+  puts "readback: spef/dieppe_$corner.spef leaves $unannotated drivers unannotated or partly annotated"
+  if { $unannotated } {
+    puts "MISS spef/dieppe_$corner.spef: $unannotated drivers without full parasitics"
+    puts $text
+  }
+
+  # Time the mode once as a sanity check
+  sta::set_recovery_removal_checks_enabled 1
+  sta::set_gated_clk_checks_enabled 1
+  puts "readback: $mode at $corner, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+} else {
+
+  # Read the abstract and the three models
+  read_lef -library $out/dieppe.lef
+  set master [[ord::get_db] findMaster dieppe]
+  if { $master eq "NULL" } {
+    puts "MISS dieppe.lef: no macro dieppe"
+    exit 1
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set terms {}
+  foreach term [$master getMTerms] {
+    dict set terms [$term getName] [$term getSigType]
+  }
+  puts "readback: dieppe.lef macro dieppe [expr { double([$master getWidth]) / $dbu }] x [expr { double([$master getHeight]) / $dbu }] um, [dict size $terms] pins"
+
+  # Check the supply pins and their layers
+  foreach term [$master getMTerms] {
+    if { [$term getSigType] ni {POWER GROUND} } {
+      continue
+    }
+    set layers {}
+    foreach pin [$term getMPins] {
+      foreach box [$pin getGeometry] {
+        dict incr layers [[$box getTechLayer] getName]
+      }
+    }
+    puts "readback: dieppe.lef supply pin [$term getName] [$term getSigType] shapes $layers"
+    foreach layer {M8 M9} {
+      if { ![dict exists $layers $layer] } {
+        puts "MISS dieppe.lef: [$term getName] has no $layer shape"
+      }
+    }
+  }
+  foreach supply {VDD VSS} {
+    if { ![dict exists $terms $supply] } {
+      puts "MISS dieppe.lef: no pin $supply"
+    }
+  }
+
+  # Compare every netlist port with the abstract and the models
+  set stream [open $out/work/ports.txt]
+  set ports [split [string trim [read $stream]] \n]
+  close $stream
+  foreach corner {SS TT FF} {
+    read_liberty $out/lib/dieppe_$corner.lib
+    set names {}
+    foreach pin [get_lib_pins dieppe_$corner/dieppe/*] {
+      dict set names [get_name $pin] 1
+    }
+    set missing 0
+    foreach entry $ports {
+      set name [lindex $entry 0]
+      if { ![dict exists $names $name] } {
+        puts "MISS lib/dieppe_$corner.lib: no pin $name"
+        incr missing
+      }
+    }
+    puts "readback: lib/dieppe_$corner.lib cell dieppe, [dict size $names] pin names, $missing of [llength $ports] netlist ports missing"
+  }
+  set missing 0
+  foreach entry $ports {
+    set name [lindex $entry 0]
+    if { ![dict exists $terms $name] } {
+      puts "MISS dieppe.lef: no pin $name"
+      incr missing
+    }
+  }
+  puts "readback: dieppe.lef, $missing of [llength $ports] netlist ports missing"
+}
+puts "DONE"
