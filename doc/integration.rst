@@ -2,84 +2,339 @@ Dieppe-MCDI integration notes
 =============================
 
 The transcoder carries four refiners. Each one is a hard block named
-``dieppe`` with its own GDS, LEF, Liberty, netlist, SPEF and SDC files for
-each mode, built by ``make`` from this repository. This page gives what you
-need to place the block on the chip and to connect it.
+``dieppe``, placed four times on the chip and delivered as the views that
+``make handoff`` writes into ``build/handoff/``. This page tells you how to
+place the block, feed it, clock it, test it and read its figures.
+
+Every figure below names the run that produced it. Today's figures come
+from run F2, the whole sign-off run on the final database (recorded in
+``runs/signoff.rst``), and from the hand-off built on that database
+(``runs/handoff.rst``). They will be replaced by those of the release run.
+F2 ends in SIGNOFF OPEN, so the block is not signed off: func setup misses
+by 29.2 ps at SS, func hold by 2.9 ps at FF on ``vec_ready``, one clock pin
+has 62.7 ps of slew against 60 ps at TT, and one M4 spacing violation stays
+at a stripe macro's pin.
+
+
+Hand-off views
+--------------
+
+``make handoff`` takes the final database folder (``RESULTS``) and the
+sign-off folder of the same run (``SIGNOFF_OUT``, by default
+``build/signoff/full``) and names the run with ``RUN``. It ends by reading
+every view back and fails on any miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``dieppe.gds``
+     - layout with fill, the GDS that sign-off read
+   * - ``dieppe.lef``
+     - abstract: outline, signal pins, VDD and VSS pins on M8 and M9,
+       obstructions on M1 to M7
+   * - ``lib/dieppe_SS.lib``, ``_TT``, ``_FF``
+     - timing models in func mode, one corner each
+   * - ``dieppe.v``, ``dieppe_logic.v``
+     - final netlist with and without taps, fill and decap
+   * - ``spef/dieppe_SS.spef``, ``_TT``, ``_FF``
+     - parasitics that sign-off extracted (``*DIVIDER |``)
+   * - ``sdc/dieppe_func.sdc``, ``_shift``, ``_capture``
+     - constraints of each mode, flat, in ps and fF
+   * - ``dieppe_chains.txt``, ``dieppe_chains.json``
+     - scan chains and shift phases
+   * - ``dieppe_ir_func.rpt``, ``dieppe_ir_shift.rpt``
+     - static IR drop in func and shift mode
+   * - ``readback.log``, ``manifest.tsv``
+     - read-back messages, and every file with its SHA-256, commit and run
+
+The SDC files name only ports and leaf pins of the flat netlist, so you
+need neither the project's Tcl procedures nor sign-off's helper to read
+them. The reference pin of each port delay is the register nearest the
+mean clock arrival, found on the extracted layout.
+
+The Liberty models were written with no driving cell on any input. The
+model would otherwise count the driver's delay into every arc from that
+input, and for the clock ports into every clocked arc, which would make
+hold at your level look better than it is. Time your own drivers at your
+level. Each corner was written in a session of its own, since a session
+with several corners gives the fast model the slow corner's clock latency.
 
 
 Placement on the chip
 ---------------------
 
-The block is a landscape rectangle of aspect ratio 1.6 at 52% utilization.
-Its pins are grouped by edge:
+The outline is 264.60 x 166.86 um (44,151 um2), landscape, with the core
+2.16 um inside it on every side (run F2). Every signal pin lies on the
+outline. The north edge has none.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - ports
+     - layers
+     - span along the edge (um)
    * - west
-     - ``clk``, ``rst_n``, ``win_*`` (frame-store DMA), ``seed_*`` (MPEG-2
-       decoder)
+     - ``win_*``, ``clk``, ``rst_n``
+     - M4
+     - y 52.9 to 78.5
+   * - west
+     - ``seed_*``
+     - M4 (42 pins), M6 (26 pins)
+     - y 20.1 to 43.2
    * - east
-     - ``luma_*`` and ``vec_*`` (HEVC encoder)
+     - ``luma_*``
+     - M6 (118 pins), M4 (14 pins)
+     - y 20.2 to 50.1
+   * - east
+     - ``vec_*``
+     - M4
+     - y 4.2 to 10.5
    * - south
-     - ``reg_*`` (register port), ``test_clk``, ``test_mode``, ``scan_en``,
-       ``scan_in``, ``scan_out``
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - M5, M7 (5 ``scan_out`` pins)
+     - x 7.2 to 53.7
+   * - south
+     - ``test_clk``
+     - M7
+     - x 193.7
+   * - south
+     - ``reg_*``
+     - M5 and M7
+     - x 4.2 to 137.4
 
-Signals use M1 to M7 inside the block. The power grid has a mesh on M8 and
-M9, fed from VDD and VSS bumps on a 50 um pitch for each rail, offset by
-25 um in x and y. The static IR figures of the block assume those bump
-positions, so you must keep them when you place the block under the chip's
-bump array.
+``dieppe.lef`` gives each pin's exact shape. West and east pins are on the
+horizontal layers M4 and M6, and south pins on the vertical layers M5 and
+M7, so you reach each one straight from outside the block in its layer's
+preferred direction.
 
 
-Port timing
------------
+Keep-out and routing
+--------------------
 
-The block's SDC files give the delays outside as a share of the clock that
-times each port, counted from the mean clock arrival at the block's
-registers:
+The block uses M1 to M7 over its whole outline, and the abstract blocks
+those layers there. Do not route signals over the block. M8 and M9 over the
+block carry its supply mesh and nothing else, and they are pins of VDD and
+VSS in the abstract. Connect your own supply to those straps, and keep your
+signal wiring off M8 and M9 above the block as well, because the straps
+leave only 1.4 um between them.
+
+The block needs no halo for its own rules, since its rows, taps and fill
+end at the core, 2.16 um inside the outline. Leave enough free space
+along the west, east and south edges for your router to reach the pins on
+their own layers.
+
+
+Power
+-----
+
+The block's grid has followpin rails on M1 and M2, straps on M5 and M6, M5
+over every SRAM macro, sparse straps on M7, and a mesh on M8 (horizontal)
+and M9 (vertical). The mesh straps are 1.6 um wide, on a 6 um pitch for
+each rail, with VDD and VSS straps 3 um apart.
+
+Sign-off assumed VDD and VSS bumps of 16 um on a 50 um pitch for each
+rail. VDD bumps stand at (25 + 50i, 25 + 50j) um from the block's origin
+and VSS bumps 25 um further in x and y, 15 bumps of each rail over the
+block. Each bump feeds the M9 straps of its rail under its pad, level with
+the pad's centre. The IR figures below hold only for that pattern, so your
+bump array must place a bump of each rail at those points, or you must
+repeat the analysis with your own.
+
+The static drop is held to 3% of 0.63 V (18.9 mV) at SS and 100 C, at 1.25
+times the larger of the functional and the shift power. That limit
+covers this block alone. Your own grid's drop adds to it, so the limit of
+the chip must be shared between your level and the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - power
+     - worst VDD drop at 1.25 x
+     - worst VSS drop at 1.25 x
+     - run
+   * - func (workload, four channels)
+     - 58.87 mW, of which 41.71 mW in the 13 macros
+     - 10.48 mV (1.66%) at a window macro's clock buffer, (67.9, 164.4) um
+     - 9.94 mV (1.58%), (20.5, 164.2) um
+     - F2
+   * - shift, random fill on all 16 chains
+     - 47.07 mW, of which 41.50 mW in the 13 macros
+     - 8.76 mV (1.39%) at stripe macro 8, (254.1, 143.7) um
+     - 8.11 mV (1.29%) at window macro 0, (10.5, 122.4) um
+     - F2 hand-off
+
+The functional drop was solved at the workload's power and scaled by 1.25.
+The shift drop was solved at the shift power and scaled to 1.25 times the
+larger of the two, which is the functional power. Both rows therefore
+stand at the same 73.59 mW, and the functional current pattern gives the
+larger drop. Both reports give the power,
+the scale, the worst drop of each rail with its place, and the limit.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - modes
+     - note
+   * - ``clk``
+     - 943.4 ps (1.06 GHz)
+     - func
+     - core
+   * - ``reg_clk``
+     - 4 ns (250 MHz)
+     - func
+     - register port, asynchronous to ``clk``
+   * - ``test_clk``
+     - 2.5 ns (400 MHz)
+     - shift, capture
+     - shared by the four refiners
+
+Uncertainty is 30 ps for setup and 8 ps for hold on every clock, with 5%
+on-chip variation, and 10% on the SRAM macros, whose views are typical
+only.
+
+In shift mode each refiner divides ``test_clk`` into four phase clocks of
+10 ns that rise 2.5 ns apart. Count the rising edges of ``test_clk`` as
+n = 0, 1, 2, ... from the first edge with ``scan_en`` at 1. Phase p passes
+edges with n mod 4 = p and clocks chains p, p + 4, p + 8 and p + 12. All
+four refiners on the chip share ``test_clk`` and ``scan_en``, so phase p of
+every refiner shifts on the same edge. The stagger spreads the shift
+current over four edges: each edge moves a quarter of each refiner's
+6,774 scan flip-flops, about 6,780 on the chip, instead of all 27,096 at
+once. The register domain shifts on phase 3. In capture mode every phase
+gate is open and every flip-flop is clocked by each ``test_clk`` edge.
+
+``test_mode`` and ``scan_en`` are static within a mode. You must stop
+``test_clk`` low for at least 10 ns before and after every change of
+either. The block's own share of those 10 ns is the latest arrival from
+the port, measured by ``scripts/metrics/test_pin_arrival.tcl`` at SS with
+the extracted parasitics and 5% late derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from the port
+     - to
+     - latest arrival
+     - run
+   * - ``scan_en``
+     - SE of the 6,774 scan flip-flops
+     - 718.4 ps
+     - F2
+   * - ``test_mode``
+     - SE of the 45 unit clock gates
+     - 481.1 ps
+     - F2
+   * - ``test_mode``
+     - select of the two root multiplexers
+     - 273.3 ps
+     - F2
+   * - ``scan_en`` and ``test_mode``
+     - ENA of the five phase gates
+     - 610.5 ps
+     - F2
+
+The chip's route from its test pins to each refiner's ports must therefore
+stay under 9.2 ns, with the change of ``scan_en`` counted from the moment
+your tester drives it.
+
+
+Resets
+------
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are
+active low and assert asynchronously. Each must stay low for at least
+16 ns, with ``clk`` and ``reg_clk`` running, so that each domain's two-stage
+synchronizer and the other domain's view of it are cleared. The two resets
+are independent.
+
+A core reset alone clears every core register, including ``FIELD_SIZE``,
+``INTRA_THRESHOLD``, the status and the BIST controller. From the moment it
+asserts it holds ``win_tready``, ``seed_tready``, ``luma_tvalid`` and
+``vec_valid`` low, so a stream transfer can still complete at the first
+clock edge after the assertion and never later. A register access to the
+core that is in flight ends with ``reg_err``, and every access to a core
+register answers ``reg_err`` until three ``reg_clk`` edges after the core's
+release. After a core reset the refiner expects the first window load and
+the first seed of a new field, so every upstream unit must restart its
+stream there.
+
+A register port reset alone clears the register port and holds ``reg_ack``
+low. An access in flight is dropped without an acknowledge, and its write
+may or may not have reached the core. The core keeps working.
+
+In shift and capture modes the synchronizers are bypassed, and both reset
+ports act on their registers directly. Hold them high while you shift and
+capture.
+
+
+Port budgets
+------------
+
+Each port's external delay is a share of the clock that times it in that
+mode, counted from the mean clock arrival at the block's registers. In
+shift and capture a port takes the phase clock of its registers, or
+``test_clk`` where its registers lie on several phases. The table gives
+the largest delay that you may use outside the block in run F2's flat SDC
+files, which hold the exact figure of each port.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - clock
-     - outside the block
+     - share outside
+     - func
+     - shift
+     - capture
    * - ``win_*``
-     - ``clk``
      - 40%
+     - 377.4 ps of ``clk``
+     - 1,000 ps of ``test_clk``; ``win_tready`` 4,000 ps of ``shift_clk3``
+     - 1,000 ps of ``capture_clk0``; ``win_tready`` of ``capture_clk3``
    * - ``seed_*``
-     - ``clk``
      - 45%
+     - 424.5 ps of ``clk``
+     - 4,500 ps of ``shift_clk3``
+     - 1,125 ps of ``capture_clk3``
    * - ``luma_*``
-     - ``clk``
      - 50%
+     - 471.7 ps of ``clk``
+     - 1,250 ps of ``test_clk``
+     - 1,250 ps of ``capture_clk0``
    * - ``vec_*``
-     - ``clk``
-     - 65% (613 ps each way)
+     - 65%
+     - 613.2 ps of ``clk``
+     - 6,500 ps of ``shift_clk1``
+     - 1,625 ps of ``capture_clk1``
    * - ``reg_*``
-     - ``reg_clk``
      - 40%
-   * - test ports
-     - ``test_clk``
+     - 1,600 ps of ``reg_clk``
+     - 4,000 ps of ``shift_clk3``
+     - 1,000 ps of ``capture_clk3``
+   * - ``scan_in``, ``scan_out``
      - 40%
+     - 377.4 ps of ``clk``
+     - 4,000 ps of the chain's phase clock
+     - 1,000 ps of the chain's capture clock
+   * - ``test_mode``, ``scan_en``
+     - 40%
+     - static, bounded to 2.5 ns
+     - 1,000 ps of ``test_clk``
+     - 1,000 ps of ``test_clk``
 
-The vector link leaves 330 ps inside the block, and about 170 ps of that
-are used by ``vec_ready`` on its way to the output register's load enable.
-The motion estimator lies across the die, so the chip's route of the vector
-link must stay within its 613 ps.
-
-
-Clocks and resets
------------------
-
-``clk`` (1.06 GHz) and ``reg_clk`` (250 MHz) are asynchronous to each other.
-``test_clk`` (400 MHz) is used in shift and capture only. Each reset is
-active low, asserts asynchronously and must stay low for at least 16 ns.
-The two resets are independent, and the specification gives what each
-one does alone.
+The vector link leaves only 330 ps inside the block, of which ``vec_ready``
+uses about 170 ps on its way to the output register's load enable. The
+motion estimator lies across the die, so your route of the vector link
+must stay within its 613 ps each way.
 
 
 Start-up
@@ -87,26 +342,102 @@ Start-up
 
 1. Assert ``rst_n`` and ``reg_rst_n`` for at least 16 ns with the clocks
    running, then release them.
-2. Optionally run the memory BIST: write 1 to ``BIST_CONTROL``, poll
-   ``STATUS`` until ``bist_done`` is 1, and read ``BIST_FAIL`` and the 13
-   signatures. The BIST destroys the memory contents, so reset the core
-   afterwards.
+2. Run the memory BIST if you need it (next section). It destroys the
+   memory contents, so reset the core afterwards.
 3. Write ``FIELD_SIZE`` if the format is not 1080i, and
    ``INTRA_THRESHOLD`` if the default does not suit.
 4. Start the window loads, the seeds and the output streams of the first
-   field. Each stream must follow the same channel order, one whole field
+   field. Every stream must follow the same channel order, one whole field
    at a time.
+
+
+Memory BIST
+-----------
+
+The BIST runs March C- on all 13 macros at once, at speed on ``clk`` in
+func mode, and takes about 2,560 core cycles (2.4 us).
+
+1. After a core reset and before any traffic, write 1 to ``BIST_CONTROL``
+   (0x08).
+2. Poll ``STATUS`` (0x06) until ``bist_done`` (bit 3) is 1. ``bist_busy``
+   (bit 2) is 1 while the test runs, and the streams' ready outputs stay
+   low.
+3. Read ``BIST_FAIL`` (0x09). It must be 0. Bit i is set when macro i read
+   a wrong word.
+4. Read ``BIST_SIGNATURE0`` to ``12`` (0x10 to 0x1C) and compare them with
+   the table.
+5. Reset the core before you start any traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - kit cell
+     - expected signature
+   * - 0 to 7 (window)
+     - ``fakeram_256x128``
+     - 0x4E39F356
+   * - 8, 9 (stripe)
+     - ``fakeram_256x64``
+     - 0xACC7788A
+   * - 10, 11 (vectors)
+     - ``fakeram7_256x32``
+     - 0x36095C35
+   * - 12 (seeds)
+     - ``fakeram7_128x64``
+     - 0x82806998
+
+The signatures come from the reference model (``model/dieppe_model.py
+bist``) and the testbench's ``bist`` run passed with them on the final
+netlist in run F2.
 
 
 Scan test
 ---------
 
-Set ``test_mode`` to 1 with ``test_clk`` stopped low, and give one
-``test_clk`` pulse with ``scan_en`` at 0. The phase counter has no reset,
-and that pulse sets it to 0. Shift with ``scan_en``
-at 1: each of the 16 chains moves on one edge in four, chain ``4k + p`` on
-phase ``p``, so the four phases of all four refiners on the chip rise
-2.5 ns apart. Stop ``test_clk`` low for 10 ns, set ``scan_en`` to 0, wait
-10 ns, give the capture edges, and stop again before ``scan_en`` returns to
-1. Every shift starts on phase 0. The chain and phase definitions are part
-of the hand-off.
+The block has 16 chains of SDFHx1 flip-flops, 6,774 in all, stitched by
+placement: ten chains of 423 and six of 424 flip-flops (run F2).
+Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` on phase c mod 4. Each
+flip-flop passes its inverted output to the next, so a chain of odd length
+gives the complement of what entered it. ``dieppe_chains.txt`` lists the
+phases with their ``test_clk`` edges, each chain's ports, length, phase and
+inversion, and the flip-flops of each chain in shift order.
+
+Run a pattern as follows:
+
+1. With ``test_clk`` stopped low, set ``test_mode`` to 1 and wait 10 ns.
+2. Give one ``test_clk`` pulse with ``scan_en`` at 0. The phase counter has
+   no reset, and this pulse sets it to 0.
+3. Stop ``test_clk`` low, set ``scan_en`` to 1 and wait 10 ns.
+4. Shift for 4 x 424 = 1,696 ``test_clk`` cycles (4.24 us). Present bit k of
+   chain c at ``scan_in[c]`` before edge 4k + (c mod 4), and read the bit
+   that leaves after that edge at ``scan_out[c]``.
+5. Stop ``test_clk`` low, wait 10 ns, set ``scan_en`` to 0 and wait 10 ns.
+6. Give the capture edges. Every flip-flop captures on every edge, and
+   the first edge also returns the phase counter to 0.
+7. Stop ``test_clk`` low, wait 10 ns, set ``scan_en`` to 1, wait 10 ns and
+   shift the result out while you shift the next pattern in. Every shift
+   starts on phase 0.
+
+To leave test, stop ``test_clk`` low, set ``scan_en`` and ``test_mode`` to
+0, wait 10 ns and reset both domains.
+
+
+Estimates and unchecked items
+-----------------------------
+
+These figures of run F2 rest on models or samples, and you should treat
+them as estimates:
+
+* Paths through the 13 SRAM macros are timed on the kit's typical-only
+  views, with a 10% derate in place of slow and fast views.
+* Power and IR drop take the macros at the specification's figures (4 mW
+  for each 256x128, 2.5 mW for each 256x64, 1.5 mW for each smaller one),
+  and the functional activity comes from a simulation without cell delays,
+  so glitch power is left out.
+* DRC ran on 92 of the block's 459 windows, and 74,014 markers in 18 rules
+  that stock blocks break too were not judged.
+* ASAP7 has no LVS deck. LVS traced the GDS's metal and vias to the cells'
+  pins and extracted no device.
+* The Liberty models are in func mode only. Shift and capture timing at
+  your level must use the netlist, the SPEF and the mode's SDC.

@@ -13,8 +13,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 SESSIONS = [("func", "SS"), ("shift", "SS"), ("capture", "SS"), ("func", "TT"), ("func", "FF")]
 
-# The kit's own Liberty has output pins with timing groups
-KNOWN_WARNINGS = {"STA-1212"}
+# The kit's own Liberty has output pins with timing groups, and taps, fill
+# and decap have no Liberty cell
+KNOWN_WARNINGS = {"STA-1212", "ORD-2011"}
 
 parser = argparse.ArgumentParser(prog="readback", description="read every hand-off view back and list what is missing")
 parser.add_argument("out", help="hand-off folder")

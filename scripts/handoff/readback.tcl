@@ -34,20 +34,47 @@ if { $::env(HANDOFF_CHECK) eq "netlist" } {
   puts "readback: sdc/dieppe_$mode.sdc read, [llength [all_clocks]] clocks"
 
   # Read the corner's parasitics and count what they leave out
-  read_parasitics $out/spef/dieppe_$corner.spef
+  # On a netlist read from Verilog the SPEF takes the default divider. Only
+  # a database from OpenROAD needs the SPEF's own divider set first.
+  read_spef $out/spef/dieppe_$corner.spef
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set text [sta::redirect_string_end]
-  set found [regexp -all -inline {Found (\d+)} $text]
-  if { [llength $found] != 4 } {
+  if { [llength [regexp -all -inline {Found \d+} $text]] != 2 } {
     error "readback: cannot read the annotation report:\n$text"
   }
-  set unannotated [expr { [lindex $found 1] + [lindex $found 3] }]
-  puts "readback: spef/dieppe_$corner.spef leaves $unannotated drivers unannotated or partly annotated"
-  if { $unannotated } {
-    puts "MISS spef/dieppe_$corner.spef: $unannotated drivers without full parasitics"
-    puts $text
+
+  # Judge only drivers of nets with a load
+  # Unread inputs and the tree builder's dummy loads drive nothing, so they
+  # have no wire to annotate.
+  set unannotated 0
+  set unloaded 0
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    if { $name eq "" || [string match Found* $name] || [string match "* *" $name] } {
+      continue
+    }
+    set driver [get_ports -quiet $name]
+    if { $driver eq "" } {
+      set driver [get_pins -quiet $name]
+    }
+    if { $driver eq "" } {
+      puts "MISS spef/dieppe_$corner.spef: the report names $name, which the netlist lacks"
+      continue
+    }
+    set loads 0
+    foreach net [get_nets -quiet -of_objects $driver] {
+      incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if { $loads } {
+      puts "MISS spef/dieppe_$corner.spef: $name drives a net without full parasitics"
+      incr unannotated
+    } else {
+      incr unloaded
+    }
   }
+  puts "readback: spef/dieppe_$corner.spef annotates every loaded net but $unannotated, $unloaded unloaded drivers have no wire"
 
   # Time the mode once as a sanity check
   sta::set_recovery_removal_checks_enabled 1

@@ -75,6 +75,13 @@ ends in SIGNOFF OPEN while the open checks stay listed there.
 `scripts/signoff_excerpts.py` writes the worst setup and hold path of each
 mode from a sign-off run's timing folder.
 
+`make handoff` writes the views for chip integration into `build/handoff/`
+(GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, flat SDC for each mode,
+scan chains and both IR reports), reads them back and lists them in
+`manifest.tsv`. It takes the final database from `RESULTS` and the sign-off
+folder from `SIGNOFF_OUT`, and `make signoff` ends with it. How to use the
+views is in `doc/integration.rst`.
+
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, integration notes, design review |
