@@ -54,18 +54,31 @@ if { $::env(HANDOFF_CHECK) eq "netlist" } {
     if { $name eq "" || [string match Found* $name] || [string match "* *" $name] } {
       continue
     }
-    set driver [get_ports -quiet $name]
-    if { $driver eq "" } {
-      set driver [get_pins -quiet $name]
-    }
-    if { $driver eq "" } {
+    set port [[ord::get_db_block] findBTerm $name]
+    set pin [get_pins -quiet $name]
+    if { $port ne "NULL" } {
+      set db_nets [list [$port getNet]]
+    } elseif { $pin ne "" } {
+      set db_nets [lmap net [get_nets -quiet -of_objects $pin] {sta::sta_to_db_net $net}]
+    } else {
       puts "MISS spef/dieppe_$corner.spef: the report names $name, which the netlist lacks"
       continue
     }
     set loads 0
-    foreach net [get_nets -quiet -of_objects $driver] {
-      incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    foreach db_net $db_nets {
+      if { $db_net eq "NULL" } {
+        continue
+      }
+      foreach iterm [$db_net getITerms] {
+        if { [$iterm isInputSignal] } {
+          incr loads
+        }
+      }
+      foreach bterm [$db_net getBTerms] {
+        if { [$bterm getIoType] eq "OUTPUT" } {
+          incr loads
+        }
+      }
     }
     if { $loads } {
       puts "MISS spef/dieppe_$corner.spef: $name drives a net without full parasitics"
