@@ -30,6 +30,7 @@ if { $::env(HANDOFF_CHECK) eq "netlist" } {
 
   # Read the mode's constraints
   puts "readback: reading sdc/dieppe_$mode.sdc"
+  set sta_preset_clear_arcs_enabled 1
   read_sdc $out/sdc/dieppe_$mode.sdc
   puts "readback: sdc/dieppe_$mode.sdc read, [llength [all_clocks]] clocks"
 

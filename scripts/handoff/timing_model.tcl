@@ -26,6 +26,7 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $model_sdc
+set sta_preset_clear_arcs_enabled 1
 read_sdc $out/work/func_model.$corner.sdc
 set_operating_conditions -analysis_type on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
