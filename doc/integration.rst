@@ -52,7 +52,16 @@ every view back and fails on any miss.
 The SDC files name only ports and leaf pins of the flat netlist, so you
 need neither the project's Tcl procedures nor sign-off's helper to read
 them. The reference pin of each port delay is the register nearest the
-mean clock arrival, found on the extracted layout.
+mean clock arrival, found on the extracted layout. The modes also trace
+the reset synchronizers' asynchronous clear through to their outputs,
+which is a timer setting rather than SDC: set
+``sta_preset_clear_arcs_enabled`` to 1 in OpenSTA, or your timer's
+equivalent, before you read an SDC file.
+
+Read each SPEF on the Verilog netlist with your timer's default hierarchy
+divider. On the OpenROAD database, set the divider to the SPEF's ``|``
+first, as sign-off does. The read-back reads each SPEF on the Verilog
+netlist and finds every loaded net annotated.
 
 The Liberty models were written with no driving cell on any input. The
 model would otherwise count the driver's delay into every arc from that
@@ -60,6 +69,15 @@ input, and for the clock ports into every clocked arc, which would make
 hold at your level look better than it is. Time your own drivers at your
 level. Each corner was written in a session of its own, since a session
 with several corners gives the fast model the slow corner's clock latency.
+
+Sign-off (run F2) found hold from ``vec_ready`` to the vector output
+register 2.9 ps short at FF. The FF model carries that path as the hold
+constraint of ``vec_ready`` against ``clk``, so your timing with the model
+shows whether your driver and route of ``vec_ready`` cover it. The model
+sessions, without drivers and with ideal edges at the clock ports, read
+the worst hold as -3.6 ps at FF on that path, and as -3.1 ps at SS and
+-1.4 ps at TT on a scan link inside ``match_array``. Internal paths are not
+part of the models, and sign-off's internal figures stand.
 
 
 Placement on the chip
@@ -159,7 +177,8 @@ the chip must be shared between your level and the block.
    * - func (workload, four channels)
      - 58.87 mW, of which 41.71 mW in the 13 macros
      - 10.48 mV (1.66%) at a window macro's clock buffer, (67.9, 164.4) um
-     - 9.94 mV (1.58%), (20.5, 164.2) um
+     - 9.94 mV (1.58%) at another window macro's clock buffer, (20.5,
+       164.2) um
      - F2
    * - shift, random fill on all 16 chains
      - 47.07 mW, of which 41.50 mW in the 13 macros
@@ -171,8 +190,8 @@ The functional drop was solved at the workload's power and scaled by 1.25.
 The shift drop was solved at the shift power and scaled to 1.25 times the
 larger of the two, which is the functional power. Both rows therefore
 stand at the same 73.59 mW, and the functional current pattern gives the
-larger drop. Both reports give the power,
-the scale, the worst drop of each rail with its place, and the limit.
+larger drop. Both reports give the power, the scale, the worst drop of
+each rail with its place, and the limit.
 
 
 Clocks
@@ -235,7 +254,7 @@ the extracted parasitics and 5% late derate:
      - 481.1 ps
      - F2
    * - ``test_mode``
-     - select of the two root multiplexers
+     - the 3 select inputs of the two root multiplexers
      - 273.3 ps
      - F2
    * - ``scan_en`` and ``test_mode``
@@ -243,9 +262,9 @@ the extracted parasitics and 5% late derate:
      - 610.5 ps
      - F2
 
-The chip's route from its test pins to each refiner's ports must therefore
-stay under 9.2 ns, with the change of ``scan_en`` counted from the moment
-your tester drives it.
+Your route from the tester's pins to each refiner's ``scan_en`` and
+``test_mode`` ports must therefore stay under 9.2 ns, so that both settle
+inside the stop.
 
 
 Resets
@@ -299,7 +318,8 @@ files, which hold the exact figure of each port.
      - 40%
      - 377.4 ps of ``clk``
      - 1,000 ps of ``test_clk``; ``win_tready`` 4,000 ps of ``shift_clk3``
-     - 1,000 ps of ``capture_clk0``; ``win_tready`` of ``capture_clk3``
+     - 1,000 ps of ``capture_clk0``; ``win_tready`` 1,000 ps of
+       ``capture_clk3``
    * - ``seed_*``
      - 45%
      - 424.5 ps of ``clk``

@@ -7,7 +7,7 @@ the clock tree, placement or global-route parasitics up to global route,
 and parasitics extracted from the routed wires from R1 on. Hold is not
 reported before the clock tree. Areas are standard cells without macros
 (13,703.7 um2). The sign-off run on the final database is recorded in
-`signoff.rst`.
+`signoff.rst`, and the hand-off views built from it in `handoff.rst`.
 
 .. list-table::
    :header-rows: 1
