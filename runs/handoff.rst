@@ -101,6 +101,18 @@ setup 128.7 ps and hold -2.4 ps, against sign-off's 127.8 ps and -2.9 ps.
 That difference was not traced. The three SPEF files are the same file,
 since ASAP7 has one set of extraction rules.
 
+The read-back was also seen to fail on a bad copy of the views: the
+abstract without its ``scan_out[15]`` pin, and the func SDC with one
+``set_case_analysis`` on a pin that the netlist lacks. It ended with exit
+status 1::
+
+  readback: MISS func_TT: [WARNING STA-0363] pin 'u_nowhere.missing_flop/SE' not found.
+  readback: MISS dieppe.lef: no pin scan_out[15]
+  readback: 4 misses
+  readback: FAIL
+
+The SDC miss is counted once in each of the func sessions (SS, TT, FF).
+
 Test-pin arrival
 ----------------
 
