@@ -314,7 +314,7 @@ proc mend_slew { limit rounds } {
     }
 
     set upsized 0
-    set repeaters 0
+    set far {}
     dict for {net_name pins} $over {
       set net [$block findNet $net_name]
       set driver [driver_inst $net]
@@ -326,10 +326,18 @@ proc mend_slew { limit rounds } {
       if { [dict exists $::stronger $master] && $net_worst < 1.3 * $limit } {
         $driver swapMaster [[ord::get_db] findMaster [dict get $::stronger $master]]
         incr upsized
-        continue
+      } else {
+        dict set far $net_name [list $driver [lmap pin $pins { sta::sta_to_db_pin $pin }]]
       }
+    }
+
+    # Read the parasitics again before any buffer goes in
+    estimate_parasitics -placement
+    set repeaters 0
+    dict for {net_name entry} $far {
+      lassign $entry driver iterms
       lassign [$driver getLocation] source_x source_y
-      foreach cluster [cluster_pins $pins [expr { 20 * $dbu }]] {
+      foreach cluster [cluster_pins [lmap iterm $iterms { sta::find_pin [pin_name $iterm] }] [expr { 20 * $dbu }]] {
         lassign [centroid [lmap pin $cluster { sta::sta_to_db_pin $pin }]] x y
         if { abs($x - $source_x) + abs($y - $source_y) > 40 * $dbu } {
           set x [expr { ($x + $source_x) / 2 }]

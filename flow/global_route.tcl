@@ -25,12 +25,18 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_repair_design.rpt
 
+# Repair with margins for the step to extracted parasitics
+# From global route (G2) to the routed database (R1), setup at SS fell by
+# 3.7 ps, and sign-off of R1's database (F2) left 2.9 ps of func hold
+# missing at FF and 1.5 ps of shift hold in hand after a 10 ps margin
+# here. Setup takes 10 ps and hold 15 ps, so that detailed routing starts
+# with timing met by more than that step.
 estimate_parasitics -global_routing
 # Bound the passes: a path that no move improves (the reset gating of
 # vec_valid in a trial) otherwise holds the stage for hundreds of passes.
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 200 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 200 -verbose
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose
+repair_timing -hold -hold_margin 15 -max_buffer_percent 20 -verbose
 global_route -start_incremental
 detailed_placement
 utl::teeStringBegin

@@ -132,29 +132,23 @@ detailed_placement
 estimate_parasitics -placement
 repair_design -verbose
 
-# Repair setup, then hold with some margin
-# The hold margin covers the step from placement parasitics to extracted
-# ones. scan_en is left free in the flow's constraints, so the shift paths
+# Repair setup, then hold with margins
+# Global route repairs again, so these margins only need to carry the
+# design there. They equal global route's, which are derived there.
+# scan_en is left free in the flow's constraints, so the shift paths
 # through each flop's scan input are repaired here as well.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 report_corners
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 12 -max_buffer_percent 20 -verbose
+repair_timing -hold -hold_margin 15 -max_buffer_percent 20 -verbose
 
 # A hold round can leave a few endpoints, so repair once more after the
-# legalization that the first round's buffers need. The cones of vec_ready
-# and luma_tready are kept out of this round: the specification's ready
-# inputs act on the output registers in the cycle they are sampled, their
-# paths are both setup- and hold-critical against the port budget, and a
-# second hold buffer on vec_ready cost 26 ps of setup in a trial.
+# legalization that the first round's buffers need
 global_connect
 detailed_placement
 estimate_parasitics -placement
-set ready_cone [get_nets -of_objects [get_fanout -from [get_ports {vec_ready luma_tready}] -flat]]
-set_dont_touch $ready_cone
-repair_timing -hold -hold_margin 12 -max_buffer_percent 20 -verbose
-unset_dont_touch $ready_cone
+repair_timing -hold -hold_margin 15 -max_buffer_percent 20 -verbose
 
 # Legalize and check
 global_connect
