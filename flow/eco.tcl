@@ -1,0 +1,266 @@
+# ECO by master swaps on the routed database
+
+source [file dirname [info script]]/stage.tcl
+source [file dirname [info script]]/eco_helpers.tcl
+
+# Load both corners, the routed database and its parasitics
+# The order is sign-off's: parasitics ahead of the constraints, whose port
+# budgets count from the registers' mean clock arrival.
+source $::env(PLATFORM_TCL)
+define_corners slow fast
+foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty -corner fast $lib
+}
+read_db $::env(RESULTS_DIR)/5_2_route.odb
+rename_clashing_nets
+set spef $::env(RESULTS_DIR)/5_2_route.spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+puts "eco: read 5_2_route.odb with [file tail $spef] and [file tail $::env(ECO_SDC)] at corners slow and fast"
+
+set block [ord::get_db_block]
+set wires_before [wire_census]
+
+set rounds [expr { [info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 4 }]
+set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 2.0 }]
+set hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 2.0 }]
+
+# Report setup and hold at both corners
+proc report_eco { label } {
+  set figures {}
+  foreach corner {slow fast} {
+    set setup [sta::worst_slack -corner $corner -max]
+    set setup_tns [sta::total_negative_slack -corner $corner -max]
+    set hold [sta::worst_slack -corner $corner -min]
+    set hold_tns [sta::total_negative_slack -corner $corner -min]
+    puts [format "eco: %-7s %-4s setup %7.1f ps tns %8.1f ps  hold %7.1f ps tns %7.1f ps" \
+      $label $corner $setup $setup_tns $hold $hold_tns]
+    lappend figures ${corner}_setup_wns_ps [format %.1f $setup] ${corner}_setup_tns_ps [format %.1f $setup_tns] \
+      ${corner}_hold_wns_ps [format %.1f $hold] ${corner}_hold_tns_ps [format %.1f $hold_tns]
+  }
+  return $figures
+}
+
+# Find the worst of the paths that a search gives, one for each path group
+proc worst_path { args } {
+  set worst ""
+  foreach path [find_timing_paths {*}$args] {
+    if { $worst eq "" || [get_property $path slack] < [get_property $worst slack] } {
+      set worst $path
+    }
+  }
+  return $worst
+}
+
+# Read the worst slack of the paths through a pin, over both corners
+proc slack_through { pin side } {
+  set path [worst_path -through $pin -path_delay $side]
+  return [expr { $path eq "" ? 1e9 : [get_property $path slack] }]
+}
+
+# List the swappable cells on a path, each with its output pin and stage delay
+# Flip-flops, clock gates, macros and the clock network are left alone.
+proc path_cells { path } {
+  set cells {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set delay [expr { $previous eq "" ? 0.0 : $arrival - $previous }]
+    set previous $arrival
+    if { [$pin is_top_level_port] || [get_property $pin direction] ne "output" } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [$inst getMaster]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if { [$master isBlock] || [$master isSequential] || [$inst isDoNotTouch]
+         || [string match ICG* [$master getName]]
+         || ($net != "NULL" && [$net getSigType] eq "CLOCK") } {
+      continue
+    }
+    lappend cells [list $inst $pin $delay]
+  }
+  return $cells
+}
+
+# Take the endpoints of a path search as pins or ports
+# A search's paths are freed by the next timing update, so only the
+# endpoints' names are kept.
+proc failing_endpoints { paths } {
+  set names {}
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    lappend names [list [$pin is_top_level_port] [get_full_name $pin]]
+  }
+  set endpoints {}
+  foreach name $names {
+    lassign $name is_port full_name
+    lappend endpoints [expr { $is_port ? [get_ports $full_name] : [sta::find_pin $full_name] }]
+  }
+  return $endpoints
+}
+
+# Swap a cell's master after checking the footprint
+proc swap { inst master } {
+  check_footprint [$inst getMaster] $master
+  $inst swapMaster $master
+}
+
+# Speed up cells on the paths that miss setup
+# Each swap is kept only if the paths through the cell gain setup slack and
+# its hold slack stays above the margin, or where it already missed, no
+# worse than before.
+proc setup_pass { margin hold_margin } {
+  set swapped 0
+  set tried {}
+  set endpoints [failing_endpoints [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $margin -sort_by_slack]]
+  foreach endpoint $endpoints {
+    while { 1 } {
+      set path [worst_path -to $endpoint -path_delay max -corner slow]
+      if { $path eq "" || [get_property $path slack] >= $margin } {
+        break
+      }
+      set candidates {}
+      foreach cell [path_cells $path] {
+        lassign $cell inst pin delay
+        if { [dict exists $tried [$inst getName]] || [flavour_step [$inst getMaster] 1] == "NULL" } {
+          continue
+        }
+        lappend candidates $cell
+      }
+      if { ![llength $candidates] } {
+        break
+      }
+      lassign [lindex [lsort -real -decreasing -index 2 $candidates] 0] inst pin delay
+      dict set tried [$inst getName] 1
+      set old [$inst getMaster]
+      set setup_before [slack_through $pin max]
+      set hold_before [slack_through $pin min]
+      swap $inst [flavour_step $old 1]
+      set setup_after [slack_through $pin max]
+      set hold_after [slack_through $pin min]
+      if { $setup_after > $setup_before + 0.05 && $hold_after >= min($hold_margin, $hold_before) } {
+        incr swapped
+        puts [format "eco: setup %-40s %s -> %s  setup %.1f -> %.1f ps  hold %.1f -> %.1f ps" \
+          [$inst getName] [$old getName] [[$inst getMaster] getName] \
+          $setup_before $setup_after $hold_before $hold_after]
+      } else {
+        swap $inst $old
+        puts [format "eco: undo  %-40s %s  setup %.1f -> %.1f ps  hold %.1f -> %.1f ps" \
+          [$inst getName] [$old getName] $setup_before $setup_after $hold_before $hold_after]
+      }
+    }
+  }
+  return $swapped
+}
+
+# Slow down cells on the paths that miss hold
+# A swap is kept only if the paths through the cell keep the setup margin
+# and gain hold slack.
+proc hold_pass { margin setup_margin } {
+  set swapped 0
+  set tried {}
+  set endpoints [failing_endpoints [find_timing_paths -path_delay min -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $margin -sort_by_slack]]
+  foreach endpoint $endpoints {
+    while { 1 } {
+      set path [worst_path -to $endpoint -path_delay min]
+      if { $path eq "" || [get_property $path slack] >= $margin } {
+        break
+      }
+      set candidates {}
+      foreach cell [path_cells $path] {
+        lassign $cell inst pin delay
+        if { [dict exists $tried [$inst getName]] || [flavour_step [$inst getMaster] -1] == "NULL" } {
+          continue
+        }
+        set setup [slack_through $pin max]
+        if { $setup >= $setup_margin } {
+          lappend candidates [list $inst $pin $setup]
+        } else {
+          dict set tried [$inst getName] 1
+          puts [format "eco: skip  %-40s %s  setup %.1f ps" [$inst getName] [[$inst getMaster] getName] $setup]
+        }
+      }
+      if { ![llength $candidates] } {
+        break
+      }
+      lassign [lindex [lsort -real -decreasing -index 2 $candidates] 0] inst pin setup_before
+      dict set tried [$inst getName] 1
+      set old [$inst getMaster]
+      set hold_before [slack_through $pin min]
+      swap $inst [flavour_step $old -1]
+      set setup_after [slack_through $pin max]
+      set hold_after [slack_through $pin min]
+      if { $setup_after >= $setup_margin && $hold_after > $hold_before + 0.05 } {
+        incr swapped
+        puts [format "eco: hold  %-40s %s -> %s  setup %.1f -> %.1f ps  hold %.1f -> %.1f ps" \
+          [$inst getName] [$old getName] [[$inst getMaster] getName] \
+          $setup_before $setup_after $hold_before $hold_after]
+      } else {
+        swap $inst $old
+        puts [format "eco: undo  %-40s %s  setup %.1f -> %.1f ps  hold %.1f -> %.1f ps" \
+          [$inst getName] [$old getName] $setup_before $setup_after $hold_before $hold_after]
+      }
+    }
+  }
+  return $swapped
+}
+
+# Record the masters before any swap
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+set figures_before [report_eco before]
+
+# Swap in rounds until a round changes nothing
+for { set round 1 } { $round <= $rounds } { incr round } {
+  set setup_swaps [setup_pass $setup_margin $hold_margin]
+  set hold_swaps [hold_pass $hold_margin $setup_margin]
+  puts "eco: round $round, $setup_swaps setup swaps, $hold_swaps hold swaps"
+  report_eco "round $round"
+  if { $setup_swaps + $hold_swaps == 0 } {
+    break
+  }
+}
+
+# Count the cells whose master changed
+set changed {}
+foreach inst [$block getInsts] {
+  set before [dict get $masters_before [$inst getName]]
+  if { [[$inst getMaster] getName] ne $before } {
+    lappend changed "[$inst getName] $before [[$inst getMaster] getName]"
+  }
+}
+puts "eco: [llength $changed] cells changed master"
+set report [open $::env(REPORTS_DIR)/5_3_eco_swaps.txt w]
+puts $report [join $changed \n]
+close $report
+
+# Check every wire against the first census
+check_wires $wires_before [wire_census]
+
+# Time the result on freshly read parasitics
+# The swaps replace cells in the timer. Reading the SPEF again makes sure
+# that no swapped cell's nets lost their annotation.
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+set figures_after [report_eco after]
+report_checks -path_delay max -corner slow -format end -group_path_count 10
+report_checks -path_delay min -corner fast -format end -group_path_count 10
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -corner fast -fields {fanout cap slew} -digits 1
+
+report_stage 5_3_eco [concat [list swapped_cells [llength $changed]] $figures_after]
+write_db $::env(RESULTS_DIR)/5_3_eco.odb
+puts "stage: wrote 5_3_eco.odb"
