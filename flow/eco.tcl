@@ -113,15 +113,17 @@ proc swap { inst master } {
   $inst swapMaster $master
 }
 
-# Speed up cells on the paths that miss setup
+# Speed up cells on the paths that miss setup at these endpoints
 # Each swap is kept only if the paths through the cell gain setup slack and
 # its hold slack stays above the margin, or where it already missed, no
-# worse than before.
-proc setup_pass { margin hold_margin } {
-  set swapped 0
+# worse than before. Cells named in skip are left alone. Returns the kept
+# swaps, each with the cell's old master.
+proc setup_fix { endpoints margin hold_margin { skip {} } } {
+  set kept {}
   set tried {}
-  set endpoints [failing_endpoints [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max $margin -sort_by_slack]]
+  foreach name $skip {
+    dict set tried $name 1
+  }
   foreach endpoint $endpoints {
     while { 1 } {
       set path [worst_path -to $endpoint -path_delay max -corner slow]
@@ -148,23 +150,40 @@ proc setup_pass { margin hold_margin } {
       set setup_after [slack_through $pin max]
       set hold_after [slack_through $pin min]
       if { $setup_after > $setup_before + 0.05 && $hold_after >= min($hold_margin, $hold_before) } {
-        incr swapped
-        puts [format "eco: setup %-40s %s -> %s  setup %.1f -> %.1f ps  hold %.1f -> %.1f ps" \
-          [$inst getName] [$old getName] [[$inst getMaster] getName] \
-          $setup_before $setup_after $hold_before $hold_after]
+        lappend kept [list $inst $old]
+        set verdict setup
       } else {
         swap $inst $old
-        puts [format "eco: undo  %-40s %s  setup %.1f -> %.1f ps  hold %.1f -> %.1f ps" \
-          [$inst getName] [$old getName] $setup_before $setup_after $hold_before $hold_after]
+        set verdict undo
       }
+      puts [format "eco: %-5s %-40s %s -> %s  setup %.1f -> %.1f ps  hold %.1f -> %.1f ps" \
+        $verdict [$inst getName] [$old getName] [[flavour_step $old 1] getName] \
+        $setup_before $setup_after $hold_before $hold_after]
     }
   }
-  return $swapped
+  return $kept
+}
+
+# Find the endpoints that miss the setup margin at the slow corner
+proc setup_endpoints { margin } {
+  return [failing_endpoints [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $margin -sort_by_slack]]
+}
+
+# Undo swaps, the last first
+proc undo_swaps { swaps } {
+  foreach swap [lreverse $swaps] {
+    lassign $swap inst old
+    puts [format "eco: undo  %-40s %s -> %s" [$inst getName] [[$inst getMaster] getName] [$old getName]]
+    swap $inst $old
+  }
 }
 
 # Slow down cells on the paths that miss hold
-# A swap is kept only if the paths through the cell keep the setup margin
-# and gain hold slack.
+# A swap that gains hold slack but takes the paths through the cell below
+# the setup margin is kept only if speeding up other cells on those paths
+# wins the margin back without losing the hold gain and without a new
+# worst setup slack.
 proc hold_pass { margin setup_margin } {
   set swapped 0
   set tried {}
@@ -182,13 +201,7 @@ proc hold_pass { margin setup_margin } {
         if { [dict exists $tried [$inst getName]] || [flavour_step [$inst getMaster] -1] == "NULL" } {
           continue
         }
-        set setup [slack_through $pin max]
-        if { $setup >= $setup_margin } {
-          lappend candidates [list $inst $pin $setup]
-        } else {
-          dict set tried [$inst getName] 1
-          puts [format "eco: skip  %-40s %s  setup %.1f ps" [$inst getName] [[$inst getMaster] getName] $setup]
-        }
+        lappend candidates [list $inst $pin [slack_through $pin max]]
       }
       if { ![llength $candidates] } {
         break
@@ -196,19 +209,31 @@ proc hold_pass { margin setup_margin } {
       lassign [lindex [lsort -real -decreasing -index 2 $candidates] 0] inst pin setup_before
       dict set tried [$inst getName] 1
       set old [$inst getMaster]
+      set worst_setup [sta::worst_slack -corner slow -max]
       set hold_before [slack_through $pin min]
       swap $inst [flavour_step $old -1]
       set setup_after [slack_through $pin max]
       set hold_after [slack_through $pin min]
-      if { $setup_after >= $setup_margin && $hold_after > $hold_before + 0.05 } {
-        incr swapped
-        puts [format "eco: hold  %-40s %s -> %s  setup %.1f -> %.1f ps  hold %.1f -> %.1f ps" \
-          [$inst getName] [$old getName] [[$inst getMaster] getName] \
-          $setup_before $setup_after $hold_before $hold_after]
+      puts [format "eco: hold  %-40s %s -> %s  setup %.1f -> %.1f ps  hold %.1f -> %.1f ps" \
+        [$inst getName] [$old getName] [[$inst getMaster] getName] \
+        $setup_before $setup_after $hold_before $hold_after]
+      if { $hold_after <= $hold_before + 0.05 } {
+        undo_swaps [list [list $inst $old]]
+        continue
+      }
+      set recovered {}
+      if { $setup_after < $setup_margin } {
+        set recovered [setup_fix [setup_endpoints $setup_margin] $setup_margin $margin [list [$inst getName]]]
+        set setup_after [slack_through $pin max]
+        set hold_after [slack_through $pin min]
+        puts [format "eco: after %d setup swaps, setup %.1f ps, hold %.1f ps through %s" \
+          [llength $recovered] $setup_after $hold_after [$inst getName]]
+      }
+      if { $setup_after >= $setup_margin && $hold_after > $hold_before + 0.05
+           && [sta::worst_slack -corner slow -max] >= min($setup_margin, $worst_setup) } {
+        incr swapped [expr { 1 + [llength $recovered] }]
       } else {
-        swap $inst $old
-        puts [format "eco: undo  %-40s %s  setup %.1f -> %.1f ps  hold %.1f -> %.1f ps" \
-          [$inst getName] [$old getName] $setup_before $setup_after $hold_before $hold_after]
+        undo_swaps [concat [list [list $inst $old]] $recovered]
       }
     }
   }
@@ -225,7 +250,7 @@ set figures_before [report_eco before]
 
 # Swap in rounds until a round changes nothing
 for { set round 1 } { $round <= $rounds } { incr round } {
-  set setup_swaps [setup_pass $setup_margin $hold_margin]
+  set setup_swaps [llength [setup_fix [setup_endpoints $setup_margin] $setup_margin $hold_margin]]
   set hold_swaps [hold_pass $hold_margin $setup_margin]
   puts "eco: round $round, $setup_swaps setup swaps, $hold_swaps hold swaps"
   report_eco "round $round"
