@@ -210,3 +210,14 @@ reported before the clock tree. Areas are standard cells without macros
      -
      - 1
      - `signoff.rst`
+   * - E2
+     - 26e882d, ECO by Vt swaps on R1 (func SDC, extracted)
+     - ECO on the routed database, then finish and sign-off's timing, routing and frozen checks
+     - 57,176
+     - 7,687
+     - +2.3 (func, sign-off)
+     - 0
+     - +0.4 (func FF, sign-off)
+     -
+     - 1
+     - `eco.rst`
