@@ -246,7 +246,7 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-set figures_before [report_eco before]
+report_eco before
 
 # Swap in rounds until a round changes nothing
 for { set round 1 } { $round <= $rounds } { incr round } {
