@@ -128,8 +128,11 @@ $(DIGESTS)/5_2_route.sha: $(RESULTS)/5_1_grt.odb FORCE
 $(RESULTS)/5_2_route.odb: $(DIGESTS)/5_2_route.sha
 	$(call stage,flow/detail_route.tcl,5_2_detail_route)
 
+# Threshold-voltage swaps on the routed database
+include flow/eco.mk
+
 # Fill and final views
-$(DIGESTS)/6_final.sha: $(RESULTS)/5_2_route.odb FORCE
+$(DIGESTS)/6_final.sha: $(RESULTS)/5_3_eco.odb FORCE
 	$(call digest,$< flow/finish.tcl flow/corners.tcl flow/stage.tcl flow/config.mk $(SDC_FILE))
 
 $(RESULTS)/6_final.odb: $(DIGESTS)/6_final.sha
