@@ -522,9 +522,39 @@ Control timing
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``dc995d0``, in which ``seed_load`` takes its
-accepted count's increment from the register and selects it with
-``accept``. From this commit on, a change to ``rtl/`` is made only as an
+The RTL was first frozen at commit ``dc995d0``, in which ``seed_load``
+takes its accepted count's increment from the register and selects it with
+``accept``. Sign-off of that RTL's routed database (run F2) then missed
+setup and hold on two structures that only a change to the RTL could
+mend, and the freeze moved to commit ``3afbcd5`` for them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+     - reason (run F2)
+   * - ``window_fetch``
+     - each of the 16 blend pixels takes its own copy of the line select
+       register (``select_register``), kept as a module of its own so that
+       synthesis does not merge the copies
+     - one select register drove about 1,600 AND terms through a BUFx10
+       and a BUFx12f, and ``projection_next`` missed setup at SS by 29.2 ps
+   * - ``vector_out``, ``luma_out``
+     - ``vec_ready`` and ``luma_tready`` select between two next states
+       through a kept AO22 cell for each register bit (``ready_select``)
+     - synthesis folded ``vec_ready`` into an OR2 of fanout 15 and two
+       more levels, so its setup-critical and hold-critical branches shared
+       one net, and func hold missed by 2.9 ps at FF
+
+Neither change adds a register stage. The copies of the select register
+replace the single register in the same pipeline stage, so the candidate
+loop keeps its 14 registered stages, and the bench measured a block
+interval of 108 cycles before and after the change. The bench passes all
+17 items, and coverage and mutants stand at the figures of the
+verification summary.
+
+From commit ``3afbcd5`` on, a change to ``rtl/`` is made only as an
 engineering change order: a patch that the flow applies to a copy, with
 the frozen RTL left as it is, so that the signed-off database can be
 rebuilt.
