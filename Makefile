@@ -116,7 +116,7 @@ $(RESULTS)/4_cts.odb: $(DIGESTS)/4_cts.sha
 
 # Global route
 $(DIGESTS)/5_1_grt.sha: $(RESULTS)/4_cts.odb FORCE
-	$(call digest,$< flow/global_route.tcl flow/corners.tcl flow/stage.tcl flow/config.mk $(SDC_FILE))
+	$(call digest,$< flow/global_route.tcl flow/ready_delay.tcl flow/corners.tcl flow/stage.tcl flow/config.mk $(SDC_FILE))
 
 $(RESULTS)/5_1_grt.odb: $(DIGESTS)/5_1_grt.sha
 	$(call stage,flow/global_route.tcl,5_1_global_route)

@@ -1,6 +1,7 @@
 # Global route and repair on its parasitics
 
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/ready_delay.tcl
 read_corner_stage 4_cts.odb
 
 # Route signals on M2 to M7 and clocks from M4
@@ -37,6 +38,9 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 200 -verbose
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20 -verbose
+
+# Delay the ready selects' direct branches where hold still misses
+delay_ready_branches 15.0
 global_route -start_incremental
 detailed_placement
 utl::teeStringBegin
