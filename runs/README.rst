@@ -221,3 +221,91 @@ reported before the clock tree. Areas are standard cells without macros
      -
      - 1
      - `eco.rst`
+   * - P7
+     - 3afbcd5 (select copies, ready selects), core from R1's growth, stripe gap
+     - detailed placement
+     - 51,760
+     - 7,158
+     - -93
+     - -137
+     -
+     - 0 (global route)
+     -
+     - `closure_classes.rst`
+   * - C6
+     - 97552cc (slew mend on every tree pin, margins 10 and 15 ps)
+     - timing repair after the clock tree
+     - 56,066
+     - 7,623
+     - -17 (reset gating of vec_valid)
+     -
+     - +15 (SS), +4.9 (FF)
+     -
+     -
+     - `closure_classes.rst`
+   * - C7
+     - trial: late port registers moved up their branch (dropped)
+     - timing repair after the clock tree
+     -
+     -
+     - -17
+     -
+     - +9.6 (SS), -6.3 (FF)
+     -
+     -
+     - `closure_classes.rst`
+   * - G3
+     - 97552cc
+     - global route
+     - 57,601
+     - 7,743
+     - -17
+     -
+     - -4.0 (SS), -8.4 (FF)
+     - 0
+     -
+     - `closure_classes.rst`
+   * - G4
+     - trial: ready delay buffers at repair and global route, setup-guarded (dropped)
+     - global route
+     -
+     -
+     - -21 (vec_data)
+     -
+     - +15 (SS), +11 (FF)
+     - 0
+     -
+     - `closure_classes.rst`
+   * - R2
+     - 97552cc
+     - detailed route
+     - 57,601
+     - 7,743
+     -
+     -
+     -
+     -
+     - 0
+     - `closure_classes.rst`
+   * - E3
+     - ff3bdf6, ECO by Vt swaps on R2 (func SDC, extracted)
+     - ECO on the routed database
+     - 57,601
+     - 7,743
+     - +14.7 (func)
+     - 0
+     - -8.6 (func FF)
+     -
+     - 0
+     - `closure_classes.rst`
+   * - F3
+     - ff3bdf6 configuration, database of E3
+     - whole sign-off run, SIGNOFF FAIL (crossings, stale routing row, record)
+     - 57,601
+     - 7,743
+     - +14.7 (func)
+     - 0
+     - -8.4 (func FF)
+     -
+     - 0
+     - `closure_classes.rst`
