@@ -6,14 +6,32 @@ The transcoder carries four refiners. Each one is a hard block named
 ``make handoff`` writes into ``build/handoff/``. This page tells you how to
 place the block, feed it, clock it, test it and read its figures.
 
-Every figure below names the run that produced it. Today's figures come
-from run F2, the whole sign-off run on the final database (recorded in
-``runs/signoff.rst``), and from the hand-off built on that database
-(``runs/handoff.rst``). They will be replaced by those of the release run.
-F2 ends in SIGNOFF OPEN, so the block is not signed off: func setup misses
-by 29.2 ps at SS, func hold by 2.9 ps at FF on ``vec_ready``, one clock pin
-has 62.7 ps of slew against 60 ps at TT, and one M4 spacing violation stays
-at a stripe macro's pin.
+Every figure below comes from run RC1, the release-candidate build. RC1 is
+a clean ``make signoff RUN=RC1`` of commit ``4b5baaf`` with sign-off 1.6d,
+and the hand-off views were built in the same run from its own final
+database, as ``manifest.tsv`` records. RC1 ends in SIGNOFF FAIL, so the
+block is not signed off. These items are open:
+
+* Func hold at FF misses by up to 4.8 ps on six paths from input ports to
+  their first register (see the hand-off views below).
+* The port registers of ``clk`` stand up to 59.5 ps after the mean clock
+  arrival at SS and 49.3 ps at TT, against a limit of 47.2 ps. Three of the
+  622 port registers are over at SS. The latest is
+  ``u_refiner.u_window_fetch.span[202]``, the last flip-flop of chain 8,
+  which drives ``scan_out[8]``.
+* The project's own clock-tree check reads up to 63.3 ps of clock-path slew
+  at SS on five clock pins of ``u_mbist.g_macro[5].read_data``, against
+  60 ps, in every mode. Sign-off's own slew check reads TT only, where its
+  worst clock pin is one of these five at 59.5 ps, and passes.
+* Sign-off's crossing check matched its static entry for ``test_mode`` to
+  no crossing, although OpenSTA times ``test_mode`` to every unit clock
+  gate.
+* Sign-off's record check failed because the figures recorded in
+  ``runs/`` are still those of run F2.
+
+Every other sign-off check that applies passed, and so did the project's
+scan shift, chain balance, utilization, SLVT share, hold-buffer area, shift
+IR and test-pin arrival checks.
 
 
 Hand-off views
@@ -22,7 +40,8 @@ Hand-off views
 ``make handoff`` takes the final database folder (``RESULTS``) and the
 sign-off folder of the same run (``SIGNOFF_OUT``, by default
 ``build/signoff/full``) and names the run with ``RUN``. It ends by reading
-every view back and fails on any miss.
+every view back and fails on any miss. In run RC1 the read-back passed
+with 0 misses.
 
 .. list-table::
    :header-rows: 1
@@ -70,22 +89,52 @@ hold at your level look better than it is. Time your own drivers at your
 level. Each corner was written in a session of its own, since a session
 with several corners gives the fast model the slow corner's clock latency.
 
-Sign-off (run F2) found hold from ``vec_ready`` to the vector output
-register 2.9 ps short at FF. The FF model carries that path as the hold
-constraint of ``vec_ready`` against ``clk``, so your timing with the model
-shows whether your driver and route of ``vec_ready`` cover it. The model
-sessions, without drivers and with ideal edges at the clock ports, read
-the worst hold as -3.6 ps at FF on that path, and as -3.1 ps at SS and
--1.4 ps at TT on a scan link inside ``match_array``. Internal paths are not
-part of the models, and sign-off's internal figures stand.
+Sign-off (run RC1) found func hold at FF short on six paths, each from an
+input port to its first register, with a BUFx4 driver and no external
+delay on the port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from the port
+     - to
+     - hold slack at FF
+   * - ``scan_in[4]``
+     - SI of ``u_refiner.u_window_fetch.span[57]``, first of chain 4
+     - -4.8 ps
+   * - ``scan_in[0]``
+     - SI of ``u_window_load.skid_data[99]``, first of chain 0
+     - -4.3 ps
+   * - ``scan_in[8]``
+     - SI of ``u_mbist.g_macro[4].misr[11]``, first of chain 8
+     - -1.9 ps
+   * - ``scan_in[10]``
+     - SI of ``u_refiner.u_window_fetch.g_vertical[0].stack[127]``, first of
+       chain 10
+     - -0.8 ps
+   * - ``win_tdata[45]``, ``win_tdata[123]``
+     - D of the window skid register
+     - -0.2 ps, -0.1 ps
+
+In func mode ``scan_en`` is 0 and every scan flip-flop takes D, so the
+four ``scan_in`` paths carry no data there. The two ``win_tdata`` paths
+do. The FF model carries each of these paths as the hold constraint of its
+port against ``clk``, so your timing with the model shows whether your
+drivers and routes cover them. The model sessions, without drivers and
+with ideal edges at the clock ports, read the worst hold on the same kind
+of path at every corner: -5.0 ps at SS from ``scan_in[14]``, -4.0 ps at TT
+from ``scan_in[8]`` and -9.9 ps at FF from ``scan_in[4]``, each to the first
+flip-flop of its chain. They read the worst setup as +12.2 ps at SS,
++99.1 ps at TT and +125.7 ps at FF. Internal paths are not part of the
+models, and sign-off's internal figures stand.
 
 
 Placement on the chip
 ---------------------
 
-The outline is 264.60 x 166.86 um (44,151 um2), landscape, with the core
-2.16 um inside it on every side (run F2). Every signal pin lies on the
-outline. The north edge has none.
+The outline is 261.09 x 164.70 um (43,002 um2), landscape, with the core
+(256.77 x 160.38 um) 2.16 um inside it on every side (run RC1). Every
+signal pin lies on the outline. The north edge has none.
 
 .. list-table::
    :header-rows: 1
@@ -97,36 +146,38 @@ outline. The north edge has none.
    * - west
      - ``win_*``, ``clk``, ``rst_n``
      - M4
-     - y 52.9 to 78.5
+     - y 50.3 to 76.2
    * - west
      - ``seed_*``
-     - M4 (42 pins), M6 (26 pins)
-     - y 20.1 to 43.2
+     - M4 (63 pins), M6 (5 pins)
+     - y 19.9 to 38.1, with ``seed_tuser`` at 55.2 and ``seed_tlast`` at
+       63.3 among the window pins
    * - east
      - ``luma_*``
-     - M6 (118 pins), M4 (14 pins)
-     - y 20.2 to 50.1
+     - M4 (78 pins), M6 (54 pins)
+     - y 13.8 to 36.3
    * - east
      - ``vec_*``
      - M4
      - y 4.2 to 10.5
    * - south
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
-     - M5, M7 (5 ``scan_out`` pins)
-     - x 7.2 to 53.7
+     - M5
+     - x 7.2 to 22.8, with ``test_mode`` at 56.0
    * - south
      - ``test_clk``
-     - M7
-     - x 193.7
+     - M5
+     - x 101.5
    * - south
      - ``reg_*``
-     - M5 and M7
-     - x 4.2 to 137.4
+     - M5, M7 (``reg_addr[7:4]`` and ``reg_wdata[14:0]``)
+     - x 80.8 to 109.8, with the unread ``reg_wdata[31:16]`` at 4.2 to
+       7.1
 
-``dieppe.lef`` gives each pin's exact shape. West and east pins are on the
-horizontal layers M4 and M6, and south pins on the vertical layers M5 and
-M7, so you reach each one straight from outside the block in its layer's
-preferred direction.
+``dieppe.lef`` of run RC1 gives each pin's exact shape. West and east pins
+are on the horizontal layers M4 and M6, and south pins on the vertical
+layers M5 and M7, so you reach each one straight from outside the block in
+its layer's preferred direction.
 
 
 Keep-out and routing
@@ -175,23 +226,24 @@ the chip must be shared between your level and the block.
      - worst VSS drop at 1.25 x
      - run
    * - func (workload, four channels)
-     - 58.87 mW, of which 41.71 mW in the 13 macros
-     - 10.48 mV (1.66%) at a window macro's clock buffer, (67.9, 164.4) um
-     - 9.94 mV (1.58%) at another window macro's clock buffer, (20.5,
-       164.2) um
-     - F2
+     - 58.78 mW, of which 41.73 mW in the 13 macros
+     - 9.61 mV (1.53%) at a clock buffer of window macro 2, (67.9, 162.3)
+       um
+     - 10.03 mV (1.59%) at a clock buffer of window macro 0, (20.5,
+       162.0) um
+     - RC1
    * - shift, random fill on all 16 chains
-     - 47.07 mW, of which 41.50 mW in the 13 macros
-     - 8.76 mV (1.39%) at stripe macro 8, (254.1, 143.7) um
-     - 8.11 mV (1.29%) at window macro 0, (10.5, 122.4) um
-     - F2 hand-off
+     - 46.96 mW, of which 41.50 mW in the 13 macros
+     - 7.70 mV (1.22%) at stripe macro 8, (250.6, 141.5) um
+     - 7.97 mV (1.26%) at window macro 0, (10.5, 120.2) um
+     - RC1
 
 The functional drop was solved at the workload's power and scaled by 1.25.
 The shift drop was solved at the shift power and scaled to 1.25 times the
 larger of the two, which is the functional power. Both rows therefore
-stand at the same 73.59 mW, and the functional current pattern gives the
-larger drop. Both reports give the power, the scale, the worst drop of
-each rail with its place, and the limit.
+stand at the same 73.47 mW, and the functional current pattern gives the
+larger drop on both rails. Both reports give the power, the scale, the
+worst drop of each rail with its place, and the limit.
 
 
 Clocks
@@ -221,16 +273,43 @@ Uncertainty is 30 ps for setup and 8 ps for hold on every clock, with 5%
 on-chip variation, and 10% on the SRAM macros, whose views are typical
 only.
 
+Each port's delay is counted from the mean arrival of its clock at the
+block's registers, and the Liberty models carry these latencies in their
+arcs. The table gives that mean from sign-off, and the earliest and latest
+clock pin at SS from ``scripts/metrics/clock_tree.py``, both in func mode
+of run RC1. The earliest pin of ``clk`` is the clock pin of window macro 5,
+because the macro clock pins join the tree early by design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mean arrival at SS
+     - at TT
+     - at FF
+     - earliest and latest at SS
+   * - ``clk``
+     - 525.8 ps
+     - 389.8 ps
+     - 312.0 ps
+     - 394.7 and 639.7 ps (6,857 clock pins)
+   * - ``reg_clk``
+     - 477.1 ps
+     - 350.1 ps
+     - 275.7 ps
+     - 430.7 and 511.1 ps (68 clock pins)
+
 In shift mode each refiner divides ``test_clk`` into four phase clocks of
 10 ns that rise 2.5 ns apart. Count the rising edges of ``test_clk`` as
 n = 0, 1, 2, ... from the first edge with ``scan_en`` at 1. Phase p passes
 edges with n mod 4 = p and clocks chains p, p + 4, p + 8 and p + 12. All
 four refiners on the chip share ``test_clk`` and ``scan_en``, so phase p of
 every refiner shifts on the same edge. The stagger spreads the shift
-current over four edges: each edge moves a quarter of each refiner's
-6,774 scan flip-flops, about 6,780 on the chip, instead of all 27,096 at
-once. The register domain shifts on phase 3. In capture mode every phase
-gate is open and every flip-flop is clocked by each ``test_clk`` edge.
+current over four edges: each edge moves one phase of each refiner, 1,725
+of its 6,900 scan flip-flops (run RC1), so 6,900 on the chip instead of all
+27,600 at once. The register domain shifts on phase 3. In capture mode
+every phase gate is open and every flip-flop is clocked by each
+``test_clk`` edge.
 
 ``test_mode`` and ``scan_en`` are static within a mode. You must stop
 ``test_clk`` low for at least 10 ns before and after every change of
@@ -246,24 +325,24 @@ the extracted parasitics and 5% late derate:
      - latest arrival
      - run
    * - ``scan_en``
-     - SE of the 6,774 scan flip-flops
-     - 718.4 ps
-     - F2
+     - SE of the 6,900 scan flip-flops
+     - 666.7 ps
+     - RC1
    * - ``test_mode``
-     - SE of the 45 unit clock gates
-     - 481.1 ps
-     - F2
+     - SE of the 44 unit clock gates
+     - 452.5 ps
+     - RC1
    * - ``test_mode``
      - the 3 select inputs of the two root multiplexers
-     - 273.3 ps
-     - F2
+     - 267.2 ps
+     - RC1
    * - ``scan_en`` and ``test_mode``
      - ENA of the five phase gates
-     - 610.5 ps
-     - F2
+     - 430.1 ps
+     - RC1
 
 Your route from the tester's pins to each refiner's ``scan_en`` and
-``test_mode`` ports must therefore stay under 9.2 ns, so that both settle
+``test_mode`` ports must therefore stay under 9.3 ns, so that both settle
 inside the stop.
 
 
@@ -303,7 +382,7 @@ Each port's external delay is a share of the clock that times it in that
 mode, counted from the mean clock arrival at the block's registers. In
 shift and capture a port takes the phase clock of its registers, or
 ``test_clk`` where its registers lie on several phases. The table gives
-the largest delay that you may use outside the block in run F2's flat SDC
+the largest delay that you may use outside the block in run RC1's flat SDC
 files, which hold the exact figure of each port.
 
 .. list-table::
@@ -328,8 +407,8 @@ files, which hold the exact figure of each port.
    * - ``luma_*``
      - 50%
      - 471.7 ps of ``clk``
-     - 1,250 ps of ``test_clk``
-     - 1,250 ps of ``capture_clk0``
+     - 5,000 ps of ``shift_clk1``
+     - 1,250 ps of ``capture_clk1``
    * - ``vec_*``
      - 65%
      - 613.2 ps of ``clk``
@@ -342,7 +421,8 @@ files, which hold the exact figure of each port.
      - 1,000 ps of ``capture_clk3``
    * - ``scan_in``, ``scan_out``
      - 40%
-     - 377.4 ps of ``clk``
+     - 377.4 ps of ``clk``; ``scan_in[3]``, ``scan_in[7]``,
+       ``scan_out[3]`` and ``scan_out[15]`` 1,600 ps of ``reg_clk``
      - 4,000 ps of the chain's phase clock
      - 1,000 ps of the chain's capture clock
    * - ``test_mode``, ``scan_en``
@@ -351,10 +431,11 @@ files, which hold the exact figure of each port.
      - 1,000 ps of ``test_clk``
      - 1,000 ps of ``test_clk``
 
-The vector link leaves only 330 ps inside the block, of which ``vec_ready``
-uses about 170 ps on its way to the output register's load enable. The
-motion estimator lies across the die, so your route of the vector link
-must stay within its 613 ps each way.
+The vector link leaves only 330 ps inside the block. In run RC1
+``vec_ready`` reaches the output register's D input 221 ps after its pin
+at SS, and that path meets setup by 10.2 ps, the smallest setup slack of
+the block. The motion estimator lies across the die, and your route of the
+vector link must stay within its 613 ps each way.
 
 
 Start-up
@@ -375,7 +456,8 @@ Memory BIST
 -----------
 
 The BIST runs March C- on all 13 macros at once, at speed on ``clk`` in
-func mode, and takes about 2,560 core cycles (2.4 us).
+func mode, and takes about 2,560 core cycles (2.4 us) in run RC1's
+testbench.
 
 1. After a core reset and before any traffic, write 1 to ``BIST_CONTROL``
    (0x08).
@@ -408,20 +490,21 @@ func mode, and takes about 2,560 core cycles (2.4 us).
      - 0x82806998
 
 The signatures come from the reference model (``model/dieppe_model.py
-bist``) and the testbench's ``bist`` run passed with them on the final
-netlist in run F2.
+bist``). The testbench's ``bist`` run passed with them on the final netlist
+in run RC1, from each of its four seeds.
 
 
 Scan test
 ---------
 
-The block has 16 chains of SDFHx1 flip-flops, 6,774 in all, stitched by
-placement: ten chains of 423 and six of 424 flip-flops (run F2).
-Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` on phase c mod 4. Each
-flip-flop passes its inverted output to the next, so a chain of odd length
-gives the complement of what entered it. ``dieppe_chains.txt`` lists the
-phases with their ``test_clk`` edges, each chain's ports, length, phase and
-inversion, and the flip-flops of each chain in shift order.
+The block has 16 chains of SDFHx1 flip-flops, 6,900 in all, stitched by
+placement: twelve chains of 431 and four of 432 flip-flops (chains 6 to 9)
+in run RC1. Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` on phase
+c mod 4. Each flip-flop passes its inverted output to the next, so a chain
+of odd length gives the complement of what entered it.
+``dieppe_chains.txt`` lists the phases with their ``test_clk`` edges, each
+chain's ports, length, phase and inversion, and the flip-flops of each
+chain in shift order.
 
 Run a pattern as follows:
 
@@ -429,7 +512,7 @@ Run a pattern as follows:
 2. Give one ``test_clk`` pulse with ``scan_en`` at 0. The phase counter has
    no reset, and this pulse sets it to 0.
 3. Stop ``test_clk`` low, set ``scan_en`` to 1 and wait 10 ns.
-4. Shift for 4 x 424 = 1,696 ``test_clk`` cycles (4.24 us). Present bit k of
+4. Shift for 4 x 432 = 1,728 ``test_clk`` cycles (4.32 us). Present bit k of
    chain c at ``scan_in[c]`` before edge 4k + (c mod 4), and read the bit
    that leaves after that edge at ``scan_out[c]``.
 5. Stop ``test_clk`` low, wait 10 ns, set ``scan_en`` to 0 and wait 10 ns.
@@ -446,7 +529,7 @@ To leave test, stop ``test_clk`` low, set ``scan_en`` and ``test_mode`` to
 Estimates and unchecked items
 -----------------------------
 
-These figures of run F2 rest on models or samples, and you should treat
+These figures of run RC1 rest on models or samples, and you should treat
 them as estimates:
 
 * Paths through the 13 SRAM macros are timed on the kit's typical-only
@@ -455,7 +538,7 @@ them as estimates:
   for each 256x128, 2.5 mW for each 256x64, 1.5 mW for each smaller one),
   and the functional activity comes from a simulation without cell delays,
   so glitch power is left out.
-* DRC ran on 92 of the block's 459 windows, and 74,014 markers in 18 rules
+* DRC ran on 92 of the block's 459 windows, and 71,707 markers in 17 rules
   that stock blocks break too were not judged.
 * ASAP7 has no LVS deck. LVS traced the GDS's metal and vias to the cells'
   pins and extracted no device.
