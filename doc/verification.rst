@@ -80,15 +80,16 @@ Other checks
 Results on the frozen RTL
 -------------------------
 
-In the whole sign-off run F2 (``runs/signoff.rst``), on the RTL frozen at
-``dc995d0`` and the routed design: the bench passes all 17 items on the
-RTL; gate-level simulation passes 24 of 24 items, every run on the
-synthesized and on the final netlist from three random starts and from all
-ones, the ``bist`` run with the expected signatures of all 13 macros among
-them; coverage reaches 99.4% of lines and 99.0% of branches by the design's
-own bench; the mutant check catches 93.3% of all mutants and 100% of those
-in control logic. The scan shift simulation passes on the final netlist:
-each of the 16 chains reproduces 424 bits on its own phase.
+In the release candidate run RC1 (``runs/release.rst``), on the RTL frozen
+at ``3afbcd5`` and the routed design: the bench passes all 17 items on the
+RTL and measures a block interval of 108 cycles; gate-level simulation
+passes 24 of 24 items, every run on the synthesized and on the final
+netlist from three random starts and from all ones, the ``bist`` run with
+the expected signatures of all 13 macros among them; coverage reaches
+99.4% of lines and 99.0% of branches by the design's own bench; the mutant
+check catches 93.3% of all mutants and 100% of those in control logic. The
+scan shift simulation passes on the final netlist: each of the 16 chains
+reproduces 432 bits on its own phase.
 
 
 Known weaknesses

@@ -309,3 +309,14 @@ reported before the clock tree. Areas are standard cells without macros
      -
      - 0
      - `closure_classes.rst`
+   * - RC1
+     - 4b5baaf, clean checkout, make signoff (release 1.0)
+     - whole flow, ECO, sign-off, own scripts and hand-off; SIGNOFF FAIL (slack, record), open crossings and clocks
+     - 57,602
+     - 7,743
+     - +10.2 (func)
+     - 0
+     - -4.8 (func FF, scan_in[4])
+     - 0
+     - 0
+     - `release.rst`

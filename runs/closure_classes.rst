@@ -117,7 +117,9 @@ Trials on this class:
    * - RC1
      - the delay buffer at global route only, its setup left to sign-off
        and the ECO stage
-     - see ``release.rst``
+     - 32 direct inputs took one BUFx4; in sign-off no path from
+       ``vec_ready`` misses hold, and the worst func setup is +10.2 ps at
+       SS on ``vec_data[9]`` from ``vec_ready`` (``release.rst``)
 
 The port registers were not brought within 10 ps of the reference: C6's
 tree put them 16.4 ps before to 34.2 ps after the mean at SS (estimates),
@@ -156,9 +158,13 @@ check, which holds the SDC's clock-path limit at every corner, passed.
 The repeaters added a stage below part of some trunks. F3's port-skew check
 failed on three window_fetch port registers at SS (``span[202]`` at 59.2 ps
 after the mean, against 47.2 ps allowed) and one at TT (48.9 ps), all below
-a repeater on the span gate's tree. A trial (C8) cloned the trunk buffer
-beside the far group instead, on the same input net, so that the group
-keeps its depth; it is recorded with its result in ``release.rst``.
+a repeater on the span gate's tree. A trial (C8, dropped, from C6's placement on 4
+threads) cloned the trunk buffer beside each far group instead, on the same
+input net, so that the group keeps its depth. It did not converge: each
+clone hung a far load on the parent net, and after six rounds the first
+mend still read 181.3 ps, with 34 tree pins over 45 ps; the mend after the
+port registers' delays started at 388.4 ps. The run was stopped, and the
+repeaters stand.
 
 Margins before routing
 ----------------------

@@ -1,0 +1,154 @@
+Release candidate run RC1
+=========================
+
+Run RC1 is one ``make signoff RUN=RC1`` in a fresh clone of commit
+``4b5baaf``, with ``build/`` pointing at an empty folder, on 8 threads. It
+rebuilt synthesis, floorplan, scan, placement, the clock tree, repair,
+global and detailed routing, the threshold-voltage ECO, the fill and the
+GDS, then ran ``signoff run signoff/dieppe.toml``, every own script and the
+hand-off views. Every stage up to the clock tree gave the same figures as
+the runs in ``build/s3`` (C6: the same slew rounds, 660 port registers from
+16.4 ps before to 34.2 ps after the mean at SS).
+
+Verdict
+-------
+
+::
+
+  SIGNOFF FAIL dieppe (not signed off): 25 passed; failed: slack, record; open: crossings, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - 71 of 72 items: func hold at FF -4.8 ps, ``scan_in[4]`` to
+       ``u_refiner.u_window_fetch.span[57]``/SI, 6 of 15,247 endpoints,
+       11.96 ps in all: ``scan_in[0]``, ``[4]``, ``[8]`` and ``[10]`` to the
+       first flop of their chains, and ``win_tdata[45]`` and ``[123]`` by
+       0.2 and 0.1 ps
+   * - record
+     - the figures of F2 stood in ``runs/signoff.csv``; core and die area,
+       wire length, setup slack and excepted endpoints moved by more than 2%
+   * - crossings (open)
+     - the static entry for ``test_mode`` matched no crossing
+   * - clocks (open)
+     - port skew 59.5 ps at SS and 49.3 ps at TT against 47.2 ps
+       (``u_refiner.u_window_fetch.span[202]``, three registers at SS)
+   * - every other check
+     - passed: lock, design, bench, coverage, mutants, gatesim, size, equiv,
+       rtl, structure, placement, macros, grid, routing, power, ir, drc,
+       lvs, corners, parasitics, electrical, sdc, constrained, exceptions,
+       goals
+
+The slack misses are new in RC1. Func mode times the scan inputs against
+``clk``, while the flow's SDC times them against ``test_clk``, so no repair
+stage saw this hold path, and the ECO's flavour swaps took it only from
+-41.7 ps of TNS to -9.0 ps. The ready delay buffer at global route closed
+F3's 8.4 ps on ``vec_data``: no path from ``vec_ready`` misses in RC1.
+
+Figures
+-------
+
+From ``build/signoff/full/report.json`` of RC1 unless an own script is
+named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - RC1
+   * - setup slack at SS (func, shift, capture)
+     - +10.2, +505.3, +505.3 ps
+   * - hold slack at FF (func, shift, capture)
+     - -4.8, +1.7, +2.0 ps
+   * - hold slack at SS and TT (func)
+     - +0.4 ps, +5.8 ps
+   * - clock latency, skew, port skew
+     - 0.694 ns, 0.123 ns, 59.5 ps
+   * - clock-pin slew at TT
+     - 59.5 ps
+   * - power at the workload
+     - 58.78 mW (macros 41.73 mW)
+   * - functional static IR
+     - 8.02 mV (1.27%)
+   * - shift-mode static IR (own script, 1.25 x 58.78 mW)
+     - VDD 7.695 mV (1.22%), VSS 7.968 mV (1.26%), limit 18.9 mV: PASS
+   * - die, core
+     - 261.09 x 164.70 um (43,002 um2), 256.77 x 160.38 um
+   * - utilization (own script)
+     - 52.50%: PASS
+   * - cells after synthesis, in the final database
+     - 51,625, 57,602
+   * - SLVT share, hold buffers (own scripts)
+     - 11.01%, 4.17% (4,434 buffers): PASS
+   * - scan chains (own scripts)
+     - 16 of 431 to 432 flops, 0.23%; each shifts 432 bits on its own
+       phase: PASS
+   * - clock-path slew at every tree pin (own script)
+     - 63.3 ps at five clock pins of the BIST's macro 5 at SS against 60 ps:
+       FAIL; within at TT and FF
+   * - latest scan_en and test_mode arrivals at SS (own script)
+     - ``scan_en`` 666.7 ps at the scan enables; ``test_mode`` 452.5 ps at
+       the unit gates' SE and 267.2 ps at the root multiplexers; both 430.1
+       ps at the phase gates' ENA; against the 10 ns stop: PASS
+   * - routing, DRC
+     - 0 router violations; DRC judged rules clean (71,707 stock markers)
+   * - coverage, mutants (the design's own bench alone)
+     - lines 99.4%, branches 99.0%; mutants 93.3% (all) and 100% (control).
+       With the test-mode bench, ``report.json`` gives 100.0%, 100.0% and
+       96.7%
+   * - block interval (bench ``workload``)
+     - 108 cycles
+
+Flow stages of RC1
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures (flow SDC, flow parasitics)
+   * - repair after the tree
+     - setup -17.4 ps at SS (reset gating of ``vec_valid``), hold +15.1 ps
+       (SS) and +4.9 ps (FF)
+   * - global route
+     - usage 17.80%, overflow 0; 32 ready select pins took a delay
+       buffer; setup -16.8 ps, hold +15.1 ps (SS) and +6.3 ps (FF)
+   * - detailed route
+     - 0 violations, 14 minutes 18 seconds
+   * - ECO (func mode, extracted)
+     - 39 swaps; setup +12.2 to +10.0 ps at SS, hold at FF -4.1 ps before
+       and after (TNS -41.7 to -9.0 ps); 58,870 nets and 2,780,322 shapes
+       before and after
+
+The hand-off views of RC1 (``make handoff``, run by ``make signoff``) are
+18 files listed in ``build/handoff/manifest.tsv`` against commit
+``4b5baaf478c3`` and run RC1. The read-back found 0 misses: every one of
+the 481 ports in the LEF, no unmatched SDC object, every loaded net
+annotated, and the GDS with top cell ``dieppe`` and the bounding box
+261.090 x 164.700 um. The func-mode Liberty models, each written in a
+session of its own, read setup +12.2, +99.1 and +125.7 ps and hold -5.0,
+-4.0 and -9.9 ps at SS, TT and FF, each hold from a ``scan_in`` port to
+its chain's first flop.
+
+The worst setup and hold path of each mode is in ``signoff_paths.txt``,
+written by ``scripts/signoff_excerpts.py`` from RC1's timing folder. The
+routed picture is ``doc/images/dieppe_routed.png``, scaled from the finish
+stage's ``6_final.png``.
+
+Not done or not verified
+------------------------
+
+- The ECO for the last hold miss needs a buffer on the routed database,
+  which the stage does not insert (``runs/eco.rst``).
+- A flavour step on the drivers of clock pins over 57 ps was tried in the
+  ECO on R2's database: it found two drivers and made them faster, and the
+  second step found two drivers still over in the flow's timing that had
+  no faster flavour. It was not judged by sign-off and is not part of the
+  flow.
+- DRC judged sign-off's sample of the die's windows, LVS traced metal and
+  vias to the cells' pins without device extraction, and timing through
+  the SRAM macros rests on their typical-only views with a 10% derate, so
+  those figures are estimates.

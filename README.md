@@ -12,47 +12,59 @@ macros, about 51,000 cells and staggered-shift scan in 16 chains.
 
 ![Routed layout](doc/images/dieppe_routed.png)
 
-The picture shows the routed block (run R1, filled in the final database):
-the eight window macros along the north edge in facing pairs, the two
-stripe macros at the east end, and the seed and vector macros on the south
-side.
+The picture shows the routed block of run RC1 (`make signoff` from a clean
+checkout of commit `4b5baaf`): the eight window macros along the north edge
+in facing pairs, the two stripe macros at the east end with a gap of 8 rows
+between them, and the seed and vector macros on the south side.
 
-**The design is not signed off.** The whole `signoff` run on the routed GDS
-(run F2, recorded in `runs/signoff.rst`) ends in SIGNOFF OPEN: setup and
-hold slack, one clock pin's slew and one routing violation stand open.
-The table gives each target of the specification against the figure that
-the run named measured (runs are listed in `runs/README.rst`; own scripts
-are named as such).
+**The design is not signed off.** Release 1.0 is commit `4b5baaf`, from
+which run RC1 rebuilt every stage from an empty build folder, ran the whole
+`signoff` run and every own script (records in `runs/release.rst`).
+Sign-off ends in SIGNOFF FAIL: func hold at FF misses by up to 4.8 ps on six
+paths, four from scan inputs to the first flop of their chains and two from
+`win_tdata` by 0.1 and 0.2 ps, three port registers stand
+up to 59.5 ps from the mean against 47.2 ps, the crossings entry for
+`test_mode` matches no crossing, and the record of figures is the next
+run's. The own clock-tree script fails on five clock pins at 63.3 ps at SS
+against the modes' 60 ps. Everything else passes, setup in every mode and
+corner, routing, DRC, LVS, IR and power among it. What is open, with its
+figure and cause, is listed in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| block interval, four channels, 16 lanes | at most 112 cycles | 108 cycles | F2 (bench `workload`) |
-| cells (planned 50,000, ceiling 100,000) | at most 100,000 | 51,479 after synthesis; 57,176 in the final database | F2, R1 |
-| setup at SS, 0.63 V, 100 C, all modes | no negative slack | func -29.2 ps (23 endpoints: `window_fetch.projection_next`, and `vector_out`'s output register from `vec_ready`); shift and capture met | F2 |
-| hold at SS and FF, all modes | no negative slack | func -2.9 ps at FF (7 endpoints, `vec_ready` to `vector_out`'s output register); shift and capture met | F2 |
-| static IR, each rail, 1.25 times peak | 3% (18.9 mV) | functional 8.38 mV (1.33%) at the workload's 58.9 mW, against 2.4%; shift mode in `runs/signoff.rst` | F1, own script |
-| SLVT share of cells | at most 32% | 11.45% | own script on the final database |
-| hold buffer area | under 10% of cell area | 3.00% (3,158 buffers) | own script on the final database |
-| utilization | 52% | 50.98%, outside the one-point tolerance (missed) | own script on the final database |
-| aspect ratio | 1.6:1 | core 260.28 x 162.54 um (1.601:1), die 264.60 x 166.86 um | R1 |
-| scan chains | 16, four per phase, within 5% | 16 chains of 423 to 424 flops; each shifts 424 bits on its own phase in the final netlist | own scripts on the final netlist |
-| port budgets (win, seed, luma, vec, reg) | 40, 45, 50, 65, 40% outside | met in every mode but the paths in the setup and hold rows | F2 |
-| memory BIST | expected signature | bench `bist` passes on the final netlist | F2 (gatesim) |
-| clock-pin slew | 60 ps at the typical corner | 62.7 ps at one pin (`window_fetch.read_rotation[6]`), the other 6,787 within | F2 |
-| routing, DRC, LVS | clean | one Metal Spacing violation on M4 at a stripe macro's pin; DRC and LVS pass | F2 |
+| block interval, four channels, 16 lanes | at most 112 cycles | 108 cycles | RC1 (bench `workload`) |
+| cells (planned 50,000, ceiling 100,000) | at most 100,000 | 51,625 after synthesis; 57,602 in the final database | RC1 |
+| setup at SS, 0.63 V, 100 C, all modes | no negative slack | func +10.2 ps, shift and capture +505.3 ps | RC1 |
+| hold at SS, TT and FF, all modes | no negative slack | func -4.8 ps at FF (6 endpoints: `scan_in[0,4,8,10]` to their chains' first flops, `win_tdata[45,123]` by 0.2 and 0.1 ps), +0.4 ps at SS, +5.8 ps at TT; shift +1.7 ps and capture +2.0 ps at FF (missed) | RC1 |
+| static IR, each rail, 1.25 times peak | 3% (18.9 mV) | functional 8.02 mV (1.27%) at the workload's 58.78 mW, against 2.4%; shift mode in `runs/release.rst` | RC1, own script |
+| SLVT share of cells | at most 32% | 11.01% | own script, RC1 |
+| hold buffer area | under 10% of cell area | 4.17% (4,434 buffers) | own script, RC1 |
+| utilization | 52% within one point | 52.50% | own script, RC1 |
+| outline | die 42,500 to 43,350 um2 at 1.6:1 | core 256.77 x 160.38 um (1.601:1), die 261.09 x 164.70 um, 43,002 um2 | RC1 |
+| scan chains | 16, four per phase, within 5% | 16 chains of 431 to 432 flops (0.23%); each shifts 432 bits on its own phase in the final netlist | own scripts, RC1 |
+| port budgets (win, seed, luma, vec, reg) | 40, 45, 50, 65, 40% outside | met in every mode but the hold path above | RC1 |
+| port-register skew | within 5% of the period (47.2 ps) | 59.5 ps at SS, 49.3 ps at TT on three window_fetch registers (missed) | RC1 |
+| memory BIST | expected signature | bench `bist` passes on the final netlist | RC1 (gatesim) |
+| clock-pin slew | 60 ps at the typical corner | 59.5 ps | RC1 |
+| clock-path slew, every tree pin | 60 ps at every corner (mode constraints) | 63.3 ps at five pins at SS (missed); within at TT and FF | own script, RC1 |
+| routing, DRC, LVS | clean | 0 routing violations; DRC and LVS pass | RC1 |
 
-What is open, with figures, is listed in `signoff/pending`.
+**Release 1.0** is commit `4b5baaf`. The commits after it add records only
+(`runs/`, `doc/`, this README and `signoff/pending`) and change no file
+that the flow or the constraints read, so `git checkout 4b5baaf && make signoff` rebuilds the
+released database.
 
-**RTL freeze:** the RTL is frozen at commit `dc995d0` (see the
-specification's section on the RTL freeze). Coverage runs in CI from that
-commit on.
+**RTL freeze:** the RTL is frozen at commit `3afbcd5` (see the
+specification's section on the RTL freeze, which gives the two changes
+after the first freeze at `dc995d0` and their reasons). Coverage runs in CI
+from the freeze on.
 
 
 ## Using the repository
 
 You need the installed sign-off command `signoff`, OpenROAD-flow-scripts
 with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3
-with NumPy. `.ci/run` installs what the machine lacks.
+with NumPy. `.ci/run` installs what the machine lacks. Every tool is the one that the flow names, and no package stands in for another.
 
 The test command, which CI runs, is:
 
@@ -67,11 +79,14 @@ runs `signoff` on the lock, the design, the testbench, its coverage and its
 mutants, and in its early mode on the placed database. Coverage is part of
 it from RTL freeze on.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS (about an
-hour and a half on 8 threads, sign-off and own checks included), runs the full sign-off and the project's own checks,
-and fails at the end if any of them failed: today the utilization check
-does (50.98% against 52%, listed in `signoff/pending`). `signoff` itself
-ends in SIGNOFF OPEN while the open checks stay listed there.
+`make signoff` rebuilds every stage from a clean checkout to GDS, with the
+threshold-voltage ECO on the routed database, runs the full sign-off and
+the project's own checks, writes the hand-off views, and fails at the end
+if any of them failed. Run RC1 took 97 minutes on 8 threads from an
+empty build folder. Sign-off compares its figures with `runs/signoff.csv`,
+which `signoff run signoff/dieppe.toml --record` writes, so a run whose
+figures moved by more than 2% fails the record check until they are
+recorded.
 `scripts/signoff_excerpts.py` writes the worst setup and hold path of each
 mode from a sign-off run's timing folder.
 
