@@ -48,6 +48,23 @@ stage saw this hold path, and the ECO's flavour swaps took it only from
 -41.7 ps of TNS to -9.0 ps. The ready delay buffer at global route closed
 F3's 8.4 ps on ``vec_data``: no path from ``vec_ready`` misses in RC1.
 
+The record and the release
+--------------------------
+
+Two more sign-off runs read RC1's database in the same clone, with the
+pending rows of commit ``9103716``. The first, with ``--record``, wrote
+RC1's figures to ``runs/signoff.csv``::
+
+  SIGNOFF OPEN dieppe (not signed off): 25 passed; open: crossings, slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The second, with ``--release``, compared the figures with that record and
+applied the release bars, under which an open item fails::
+
+  SIGNOFF FAIL dieppe (not signed off): 26 passed; failed: crossings, slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.0 is therefore commit ``4b5baaf`` with its database not signed
+off.
+
 Figures
 -------
 
