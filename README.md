@@ -18,17 +18,17 @@ in facing pairs, the two stripe macros at the east end with a gap of 8 rows
 between them, and the seed and vector macros on the south side.
 
 **The design is not signed off.** Release 1.0 is commit `4b5baaf`, from
-which run RC1 rebuilt every stage from an empty build folder, ran the whole
-`signoff` run and every own script (records in `runs/release.rst`).
-Sign-off ends in SIGNOFF FAIL: func hold at FF misses by up to 4.8 ps on six
-paths, four from scan inputs to the first flop of their chains and two from
-`win_tdata` by 0.1 and 0.2 ps, three port registers stand
-up to 59.5 ps from the mean against 47.2 ps, the crossings entry for
-`test_mode` matches no crossing, and the record of figures is the next
-run's. The own clock-tree script fails on five clock pins at 63.3 ps at SS
-against the modes' 60 ps. Everything else passes, setup in every mode and
-corner, routing, DRC, LVS, IR and power among it. What is open, with its
-figure and cause, is listed in `signoff/pending`.
+which run RC1 rebuilt every stage from an empty build folder and ran the
+whole `signoff` run, every own script and the hand-off views (records in
+`runs/release.rst`). Sign-off with the release bars ends in SIGNOFF FAIL,
+26 checks passed and three failed. Func hold at FF misses by up to 4.8 ps
+on six paths, four from scan inputs to the first flop of their chains and
+two from `win_tdata` by 0.1 and 0.2 ps. Three port registers stand up to
+59.5 ps from the mean against 47.2 ps. The crossings entry for `test_mode`
+matches no crossing. The own clock-tree script fails on five clock pins at
+63.3 ps at SS against the modes' 60 ps. Everything else passes, setup in
+every mode and corner, routing, DRC, LVS, IR and power among it. What is
+open, with its figure and cause, is listed in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
