@@ -26,8 +26,10 @@ block is not signed off. These items are open:
 * Sign-off's crossing check matched its static entry for ``test_mode`` to
   no crossing, although OpenSTA times ``test_mode`` to every unit clock
   gate.
-* Sign-off's record check failed because the figures recorded in
-  ``runs/`` are still those of run F2.
+* The record check of that run compared RC1's figures with run F2's. A
+  later sign-off run on the same database recorded RC1's figures, and the
+  release run then passed the record and failed on the three sign-off
+  items above (``runs/release.rst``).
 
 Every other sign-off check that applies passed, and so did the project's
 scan shift, chain balance, utilization, SLVT share, hold-buffer area, shift
