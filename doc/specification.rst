@@ -554,7 +554,30 @@ interval of 108 cycles before and after the change. The bench passes all
 17 items, and coverage and mutants stand at the figures of the
 verification summary.
 
-From commit ``3afbcd5`` on, a change to ``rtl/`` is made only as an
-engineering change order: a patch that the flow applies to a copy, with
-the frozen RTL left as it is, so that the signed-off database can be
-rebuilt.
+The release candidate run RC1 of commit ``4b5baaf`` then failed the
+crossings check on one more structure, and the freeze moved once more, to
+the commit that holds the change below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+     - reason (run RC1)
+   * - ``clock_reset``
+     - ``test_mode`` reaches both root multiplexers and the three reset
+       synchronizers' bypasses through a kept buffer (``u_held_mode``),
+       and only they take its output
+     - the mode constraints hold ``test_mode`` at those cells' inputs, not
+       at the port. Repair buffering had put the held inputs on the trunk
+       of ``test_mode``'s buffer tree, and the crossing search then read
+       every unit clock gate's test enable below that trunk as held too:
+       the static entry for ``test_mode`` matched none of the 44 crossings.
+       With the held inputs moved to a net of their own on RC1's database,
+       the same check found all 44
+
+The buffer changes no function: ``held_test_mode`` equals ``test_mode``.
+
+From that commit on, a change to ``rtl/`` is made only as an engineering
+change order: a patch that the flow applies to a copy, with the frozen RTL
+left as it is, so that the signed-off database can be rebuilt.

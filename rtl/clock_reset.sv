@@ -14,6 +14,19 @@ module clock_reset (
   output logic       reg_reset_n
 );
 
+  // Hold test_mode for the root multiplexers and the reset bypasses
+  // The mode constraints hold test_mode at these cells' inputs, never at the
+  // port, so that the unit clock gates' test enables stay free. A kept
+  // buffer gives the held inputs a net of their own, which no buffering of
+  // test_mode's tree can then share with the unit gates' test enables.
+  logic held_test_mode;
+
+  (* keep *)
+  BUFx2_ASAP7_75t_R u_held_mode (
+    .A (test_mode),
+    .Y (held_test_mode)
+  );
+
   // Select the root clocks
   logic core_root_clock;
   logic reg_root_clock;
@@ -21,14 +34,14 @@ module clock_reset (
   clock_mux u_core_root_mux (
     .clock0    (clk),
     .clock1    (test_clk),
-    .select    (test_mode),
+    .select    (held_test_mode),
     .clock_out (core_root_clock)
   );
 
   clock_mux u_reg_root_mux (
     .clock0    (reg_clk),
     .clock1    (test_clk),
-    .select    (test_mode),
+    .select    (held_test_mode),
     .clock_out (reg_root_clock)
   );
 
@@ -74,7 +87,7 @@ module clock_reset (
   reset_synchronizer u_core_reset_sync (
     .clock       (core_root_clock),
     .reset_n_in  (rst_n),
-    .test_mode   (test_mode),
+    .test_mode   (held_test_mode),
     .reset_n_out (core_reset_n)
   );
 
@@ -87,14 +100,14 @@ module clock_reset (
   reset_synchronizer u_east_reset_sync (
     .clock       (core_root_clock),
     .reset_n_in  (rst_n),
-    .test_mode   (test_mode),
+    .test_mode   (held_test_mode),
     .reset_n_out (east_reset_n)
   );
 
   reset_synchronizer u_reg_reset_sync (
     .clock       (reg_root_clock),
     .reset_n_in  (reg_rst_n),
-    .test_mode   (test_mode),
+    .test_mode   (held_test_mode),
     .reset_n_out (reg_reset_n)
   );
 
