@@ -556,7 +556,7 @@ verification summary.
 
 The release candidate run RC1 of commit ``4b5baaf`` then failed the
 crossings check on one more structure, and the freeze moved once more, to
-the commit that holds the change below:
+commit ``2caee2d``, for the change below:
 
 .. list-table::
    :header-rows: 1
@@ -578,6 +578,7 @@ the commit that holds the change below:
 
 The buffer changes no function: ``held_test_mode`` equals ``test_mode``.
 
-From that commit on, a change to ``rtl/`` is made only as an engineering
-change order: a patch that the flow applies to a copy, with the frozen RTL
-left as it is, so that the signed-off database can be rebuilt.
+From commit ``2caee2d`` on, a change to ``rtl/`` is made only as an
+engineering change order: a patch that the flow applies to a copy, with
+the frozen RTL left as it is, so that the signed-off database can be
+rebuilt.
