@@ -289,6 +289,64 @@ proc cluster_pins { pins radius } {
   return [lmap cluster $clusters { lindex $cluster 2 }]
 }
 
+# Whether a tree net ends the tree: every load on it is a clock pin of a
+# register or macro, or a dummy load whose output drives nothing
+proc leaf_net { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] != "INPUT" || [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if { [$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]]) } {
+      continue
+    }
+    set output [[$iterm getInst] findITerm Y]
+    if { $output != "NULL" && [$output getNet] == "NULL" } {
+      continue
+    }
+    return 0
+  }
+  return 1
+}
+
+# Leaf pins further than the reach from their driver, by net
+# Leaf nets are routed on the lower layers, where the placement estimate
+# on M5 reads low: in run RC1 a BUFx12 reached five clock pins 50 um away,
+# estimated at 40.0 ps and routed at 63.3 ps at SS, the only clock pins
+# over 60 ps; the next worst routed pin read 1.37 times its estimate. Such
+# pins take a repeater whatever their estimate.
+set leaf_reach 35.0
+proc distant_leaf_pins { iterms reach } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set leaves {}
+  set found {}
+  foreach iterm $iterms {
+    set net [$iterm getNet]
+    set name [$net getName]
+    if { ![dict exists $leaves $name] } {
+      dict set leaves $name [leaf_net $net]
+    }
+    if { ![dict get $leaves $name] } {
+      continue
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if { [$other getIoType] == "OUTPUT" } {
+        set driver $other
+      }
+    }
+    if { $driver == "NULL" } {
+      continue
+    }
+    lassign [$driver getAvgXY] found_driver driver_x driver_y
+    lassign [$iterm getAvgXY] found_pin x y
+    if { abs($x - $driver_x) + abs($y - $driver_y) > $reach * $dbu } {
+      dict lappend found $name $iterm
+    }
+  }
+  return $found
+}
+
 proc mend_slew { limit rounds } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -298,7 +356,8 @@ proc mend_slew { limit rounds } {
     set over {}
     set count 0
     set worst 0.0
-    foreach iterm [clock_tree_loads] {
+    set loads [clock_tree_loads]
+    foreach iterm $loads {
       set pin [sta::find_pin [pin_name $iterm]]
       set slew [get_property $pin slew_max]
       set worst [expr { max($worst, $slew) }]
@@ -307,9 +366,11 @@ proc mend_slew { limit rounds } {
         incr count
       }
     }
-    puts [format "cts: slew round %d, worst %.1f ps, %d tree pins on %d nets over %.0f ps" \
-      $round $worst $count [dict size $over] $limit]
-    if { !$count } {
+    set distant [distant_leaf_pins $loads $::leaf_reach]
+    set distant_count [llength [concat {*}[dict values $distant]]]
+    puts [format "cts: slew round %d, worst %.1f ps, %d tree pins on %d nets over %.0f ps, %d leaf pins on %d nets over %.0f um from their driver" \
+      $round $worst $count [dict size $over] $limit $distant_count [dict size $distant] $::leaf_reach]
+    if { !$count && !$distant_count } {
       break
     }
 
@@ -328,6 +389,19 @@ proc mend_slew { limit rounds } {
         incr upsized
       } else {
         dict set far $net_name [list $driver [lmap pin $pins { sta::sta_to_db_pin $pin }]]
+      }
+    }
+
+    # A distant leaf pin takes a repeater, since a stronger driver leaves
+    # the wire as it is
+    dict for {net_name iterms} $distant {
+      if { [dict exists $far $net_name] } {
+        lassign [dict get $far $net_name] driver listed
+        set iterms [lsort -unique [concat $listed $iterms]]
+      }
+      set driver [driver_inst [$block findNet $net_name]]
+      if { $driver != "NULL" } {
+        dict set far $net_name [list $driver $iterms]
       }
     }
 
@@ -581,7 +655,9 @@ estimate_parasitics -placement
 # Bring the port registers to the mean arrival
 # The specification's port budgets count from the mean clock arrival at the
 # registers, and sign-off holds every register on a port path to within 5%
-# of the period of that mean at every corner. A register that the tree
+# of the period of that mean at every corner. Func mode times scan_in and
+# scan_out against clk, so each chain's first and last registers count as
+# port registers too (in run RC1 the end of chain 8 was the latest of all). A register that the tree
 # clocks early loses its lateness from the input budget, so each group of
 # early port registers on one tree net takes delay buffers ahead of its
 # clock pins. A late one is reported, since a buffer cannot make it earlier.
@@ -590,7 +666,7 @@ proc port_registers { } {
   set found {}
   foreach port [all_inputs] {
     set name [get_full_name $port]
-    if { $name in $skip || [string match scan_in* $name] } {
+    if { $name in $skip } {
       continue
     }
     foreach pin [get_fanout -from $port -flat -endpoints_only] {
@@ -601,9 +677,6 @@ proc port_registers { } {
     }
   }
   foreach port [all_outputs] {
-    if { [string match scan_out* [get_full_name $port]] } {
-      continue
-    }
     foreach pin [get_fanin -to $port -flat -startpoints_only] {
       if { [get_property $pin is_port] } {
         continue
@@ -725,6 +798,232 @@ estimate_parasitics -placement
 
 # Mend again below the port registers' delay buffers
 mend_slew $mend_limit 4
+
+# Bring late port registers forward
+# A buffer cannot make a register earlier. A group of late port registers
+# on one tree net is moved up its branch instead, so that it skips one or
+# two buffer levels (a repeater of the slew mend among them): first onto
+# the net that feeds its buffer, then onto a buffer of its own fed from
+# the net above that, placed at the group, then the same one level higher.
+# The branch is never left above a clock gate, so every register keeps its
+# gate. Each candidate is made, measured on placement estimates and kept
+# only where the group comes within the late target at both corners and
+# every pin that it touches stays within the mend limit; otherwise it is
+# undone. Sign-off read the port registers later than the tree step did:
+# the latest 59.5 ps after the mean at SS in run RC1, where the placement
+# estimate of the same tree (C6) read 34.2 ps. Hence a start at 20 ps and
+# a target of 10 ps on estimates, against the 47.2 ps that sign-off allows.
+# Only the chains' ends are moved: sign-off found no data port register
+# outside the window in RC1, and an earlier clock on a register that
+# captures from a data port would take from that port's setup budget,
+# which this step reads before the port delays count from the tree. An
+# earlier clock also takes from the setup of the internal paths that a
+# chain end captures, so a move is kept only where the worst setup slack
+# at the group's data and scan inputs stays at the repair margin (10 ps),
+# or at least where it was.
+set hoist_start 20.0
+set hoist_target 10.0
+set hoist_setup_margin 10.0
+
+# Worst setup slack in ps at the data and scan inputs of a group's registers
+proc input_slack { entries } {
+  sta::worst_slack_cmd max
+  set worst 1e9
+  foreach entry $entries {
+    set inst [[lindex $entry 1] getInst]
+    foreach name {D SI} {
+      set iterm [$inst findITerm $name]
+      if { $iterm != "NULL" } {
+        set worst [expr { min($worst, [get_property [sta::find_pin [pin_name $iterm]] slack_max]) }]
+      }
+    }
+  }
+  return $worst
+}
+
+# The net that feeds a tree net's buffer, or NULL above a gate or the root
+proc parent_net { net } {
+  if { $net == "NULL" } {
+    return NULL
+  }
+  set driver [driver_inst $net]
+  if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+    return NULL
+  }
+  return [[$driver findITerm A] getNet]
+}
+
+# Worst slew at slow of a list of pins, in ps
+proc worst_slew { iterms } {
+  set worst 0.0
+  foreach iterm $iterms {
+    set worst [expr { max($worst, [get_property [sta::find_pin [pin_name $iterm]] slew_max]) }]
+  }
+  return $worst
+}
+
+# Move a group's clock pins onto another net, through a buffer of their own
+# when asked; returns the buffer or NULL
+proc hoist_group { iterms source buffered } {
+  set buffer NULL
+  set target $source
+  if { $buffered } {
+    set block [ord::get_db_block]
+    set name "clock_early_[clock clicks]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
+    set target [odb::dbNet_create $block ${name}_net]
+    $target setSigType CLOCK
+    lassign [centroid $iterms] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $target
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $target
+  }
+  return $buffer
+}
+
+proc unhoist_group { iterms net buffer } {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  if { $buffer != "NULL" } {
+    set buffer_net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffer_net
+  }
+}
+
+# Latest and earliest offset of a group about the mean, in ps (late
+# positive). The means are read once, before any group moves, since a few
+# registers move them by a fraction of a picosecond, and each trial then
+# reads only the group's own registers.
+proc group_spread { entries means } {
+  set late -1e9
+  set early -1e9
+  sta::worst_slack_cmd max
+  foreach entry $entries {
+    lassign $entry inst iterm before clock
+    set pin [sta::find_pin [pin_name $iterm]]
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    foreach corner {slow fast} {
+      set value [expr { 1e12 * ([dict get $means $clock $corner] - [dict get $found $clock $corner]) }]
+      set late [expr { max($late, -$value) }]
+      set early [expr { max($early, $value) }]
+    }
+  }
+  return [list $late $early]
+}
+
+# The chains' ends that are on no data port path
+proc chain_ends { } {
+  set ends {}
+  set data {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    foreach pin [get_fanout -from $port -flat -endpoints_only] {
+      if { [get_property $pin is_port] } {
+        continue
+      }
+      dict set [expr { [string match scan_in* $name] ? "ends" : "data" }] [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach pin [get_fanin -to $port -flat -startpoints_only] {
+      if { [get_property $pin is_port] } {
+        continue
+      }
+      dict set [expr { [string match scan_out* $name] ? "ends" : "data" }] [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  return [lmap name [dict keys $ends] { expr { [dict exists $data $name] ? [continue] : $name } }]
+}
+set hoist_names [chain_ends]
+puts "cts: [llength $hoist_names] chain ends on no data port path"
+
+estimate_parasitics -placement
+set offsets [port_offsets $hoist_names]
+set clock_means {}
+foreach clock {clk reg_clk} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  dict set clock_means $clock $means
+}
+set late_groups {}
+dict for {inst entry} $offsets {
+  lassign $entry clock pin values
+  set late [expr { -min([dict get $values slow], [dict get $values fast]) }]
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set driver [driver_inst $net]
+  if { $late <= $hoist_start || $driver == "NULL" || [string match clock_port_delay_* [$driver getName]] } {
+    continue
+  }
+  dict lappend late_groups [$net getName] [list $inst $iterm $late $clock]
+}
+puts "cts: [dict size $late_groups] tree nets hold port registers over $hoist_start ps late"
+dict for {net_name entries} $late_groups {
+  set net [$block findNet $net_name]
+  set names [lmap entry $entries { lindex $entry 0 }]
+  set iterms [lmap entry $entries { lindex $entry 1 }]
+  set before [tcl::mathfunc::max {*}[lmap entry $entries { lindex $entry 2 }]]
+  set parent [parent_net $net]
+  set grandparent [parent_net $parent]
+  # A buffer level is about 20 ps at slow, so a group that one level
+  # cannot bring within the target starts at two
+  set candidates [list [list $parent 0 1] [list $grandparent 1 1] [list $grandparent 0 2] [list [parent_net $grandparent] 1 2]]
+  if { $before - 20.0 > $hoist_target } {
+    set candidates [lrange $candidates 2 end]
+  }
+  set kept 0
+  set slack_before [input_slack $entries]
+  foreach candidate $candidates {
+    lassign $candidate source buffered skipped
+    if { $source == "NULL" } {
+      break
+    }
+    set buffer [hoist_group $iterms $source $buffered]
+    estimate_parasitics -placement
+    lassign [group_spread $entries $clock_means] late early
+    set touched $iterms
+    foreach iterm [$source getITerms] {
+      if { [$iterm getIoType] == "INPUT" } {
+        lappend touched $iterm
+      }
+    }
+    set slew [worst_slew $touched]
+    set slack [input_slack $entries]
+    set verdict [expr { $late <= $hoist_target && $early <= $hoist_target && $slew <= $mend_limit
+                        && ($slack >= $hoist_setup_margin || $slack >= $slack_before) ? "kept" : "undone" }]
+    puts [format "cts: %2d port registers on %-48s %5.1f ps late; on %s%s (%d level%s skipped): %5.1f late, %5.1f early, slew %4.1f ps, input setup %6.1f ps (was %6.1f), %s" \
+      [llength $iterms] $net_name $before [expr { $buffered ? "a buffer from " : "" }] [$source getName] \
+      $skipped [expr { $skipped > 1 ? "s" : "" }] $late $early $slew $slack $slack_before $verdict]
+    if { $verdict == "kept" } {
+      set kept 1
+      break
+    }
+    unhoist_group $iterms $net $buffer
+  }
+  # A buffer left with no load goes, with its net
+  if { $kept && [llength [lsearch -all -inline [lmap iterm [$net getITerms] { $iterm getIoType }] INPUT]] == 0 } {
+    set driver [driver_inst $net]
+    if { $driver != "NULL" && [string match BUF* [[$driver getMaster] getName]] } {
+      puts "cts: removed [$driver getName], left without a load"
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+  }
+  if { !$kept } {
+    puts [format "cts: %2d port registers on %-48s left %5.1f ps late" [llength $iterms] $net_name $before]
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
 check_placement -verbose
 
 # Report the port registers' spread about the mean
