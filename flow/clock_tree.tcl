@@ -921,10 +921,14 @@ proc group_spread { entries means } {
 
 # The chains' ends that are on no data port path
 proc chain_ends { } {
+  set skip {clk reg_clk test_clk rst_n reg_rst_n test_mode scan_en}
   set ends {}
   set data {}
   foreach port [all_inputs] {
     set name [get_full_name $port]
+    if { $name in $skip } {
+      continue
+    }
     foreach pin [get_fanout -from $port -flat -endpoints_only] {
       if { [get_property $pin is_port] } {
         continue
