@@ -813,14 +813,16 @@ mend_slew $mend_limit 4
 # the latest 59.5 ps after the mean at SS in run RC1, where the placement
 # estimate of the same tree (C6) read 34.2 ps. Hence a start at 20 ps and
 # a target of 10 ps on estimates, against the 47.2 ps that sign-off allows.
-# Only the chains' ends are moved: sign-off found no data port register
-# outside the window in RC1, and an earlier clock on a register that
-# captures from a data port would take from that port's setup budget,
-# which this step reads before the port delays count from the tree. An
-# earlier clock also takes from the setup of the internal paths that a
-# chain end captures, so a move is kept only where the worst setup slack
-# at the group's data and scan inputs stays at the repair margin (10 ps),
-# or at least where it was.
+# A port register moved to the mean takes from its port only the time that
+# its lateness had lent it beyond the specification's budget, which counts
+# from the mean. An earlier clock also takes from the setup of the
+# internal paths that it captures, so a move is kept only where the worst
+# setup slack at the group's data and scan inputs stays at the repair
+# margin (10 ps), or at least where it was. (This step reads the port
+# delays before they count from the tree, so the guard judges internal
+# paths only; repair after the tree judges the ports.) In the first try of
+# run RC2, which moved the chains' ends only, four window_load skid
+# registers below a repeater of the slew mend stood 56.2 ps late.
 set hoist_start 20.0
 set hoist_target 10.0
 set hoist_setup_margin 10.0
@@ -919,39 +921,8 @@ proc group_spread { entries means } {
   return [list $late $early]
 }
 
-# The chains' ends that are on no data port path
-proc chain_ends { } {
-  set skip {clk reg_clk test_clk rst_n reg_rst_n test_mode scan_en}
-  set ends {}
-  set data {}
-  foreach port [all_inputs] {
-    set name [get_full_name $port]
-    if { $name in $skip } {
-      continue
-    }
-    foreach pin [get_fanout -from $port -flat -endpoints_only] {
-      if { [get_property $pin is_port] } {
-        continue
-      }
-      dict set [expr { [string match scan_in* $name] ? "ends" : "data" }] [get_full_name [get_cells -of_objects $pin]] 1
-    }
-  }
-  foreach port [all_outputs] {
-    set name [get_full_name $port]
-    foreach pin [get_fanin -to $port -flat -startpoints_only] {
-      if { [get_property $pin is_port] } {
-        continue
-      }
-      dict set [expr { [string match scan_out* $name] ? "ends" : "data" }] [get_full_name [get_cells -of_objects $pin]] 1
-    }
-  }
-  return [lmap name [dict keys $ends] { expr { [dict exists $data $name] ? [continue] : $name } }]
-}
-set hoist_names [chain_ends]
-puts "cts: [llength $hoist_names] chain ends on no data port path"
-
 estimate_parasitics -placement
-set offsets [port_offsets $hoist_names]
+set offsets [port_offsets $port_names]
 set clock_means {}
 foreach clock {clk reg_clk} {
   lassign [::clock_arrival::measure $clock] name pins means
