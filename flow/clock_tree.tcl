@@ -823,8 +823,14 @@ mend_slew $mend_limit 4
 # paths only; repair after the tree judges the ports.) In the first try of
 # run RC2, which moved the chains' ends only, four window_load skid
 # registers below a repeater of the slew mend stood 56.2 ps late.
+# A move may overshoot the mean by up to 25 ps, since the estimate reads
+# these registers early rather than late, but it must at least halve the
+# group's distance from the mean. In the second try of run RC2 the four
+# window_load registers 56.3 ps late could only move to 13.5 to 20.2 ps
+# early, which a symmetric 10 ps window refused.
 set hoist_start 20.0
 set hoist_target 10.0
+set hoist_overshoot 25.0
 set hoist_setup_margin 10.0
 
 # Worst setup slack in ps at the data and scan inputs of a group's registers
@@ -972,8 +978,8 @@ dict for {net_name entries} $late_groups {
     }
     set slew [worst_slew $touched]
     set slack [input_slack $entries]
-    set verdict [expr { $late <= $hoist_target && $early <= $hoist_target && $slew <= $mend_limit
-                        && ($slack >= $hoist_setup_margin || $slack >= $slack_before) ? "kept" : "undone" }]
+    set verdict [expr { $late <= $hoist_target && $early <= $hoist_overshoot && max($late, $early) <= 0.5 * $before
+                        && $slew <= $mend_limit && ($slack >= $hoist_setup_margin || $slack >= $slack_before) ? "kept" : "undone" }]
     puts [format "cts: %2d port registers on %-48s %5.1f ps late; on %s%s (%d level%s skipped): %5.1f late, %5.1f early, slew %4.1f ps, input setup %6.1f ps (was %6.1f), %s" \
       [llength $iterms] $net_name $before [expr { $buffered ? "a buffer from " : "" }] [$source getName] \
       $skipped [expr { $skipped > 1 ? "s" : "" }] $late $early $slew $slack $slack_before $verdict]
