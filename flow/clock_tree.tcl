@@ -827,7 +827,12 @@ mend_slew $mend_limit 4
 # these registers early rather than late, but it must at least halve the
 # group's distance from the mean. In the second try of run RC2 the four
 # window_load registers 56.3 ps late could only move to 13.5 to 20.2 ps
-# early, which a symmetric 10 ps window refused.
+# early, which a symmetric 10 ps window refused. A move also loads the
+# net that it hangs the group on, which delays every other register below
+# that net: in the same run, moving seven vector_out groups onto their
+# gate tree's first net left the eighth 54.2 ps late, from 28.1. A move
+# that pushes any other port register more than 3 ps later, past the
+# start, is undone.
 set hoist_start 20.0
 set hoist_target 10.0
 set hoist_overshoot 25.0
@@ -906,6 +911,24 @@ proc unhoist_group { iterms net buffer } {
   }
 }
 
+# Lateness of each register after the mean at its worse corner, in ps,
+# by instance name, against the means read before any group moved
+proc register_lateness { entries means } {
+  sta::worst_slack_cmd max
+  set found {}
+  foreach entry $entries {
+    lassign $entry inst iterm before clock
+    set pin [sta::find_pin [pin_name $iterm]]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set late -1e9
+    foreach corner {slow fast} {
+      set late [expr { max($late, 1e12 * ([dict get $arrivals $clock $corner] - [dict get $means $clock $corner])) }]
+    }
+    dict set found $inst $late
+  }
+  return $found
+}
+
 # Latest and earliest offset of a group about the mean, in ps (late
 # positive). The means are read once, before any group moves, since a few
 # registers move them by a fraction of a picosecond, and each trial then
@@ -933,6 +956,11 @@ set clock_means {}
 foreach clock {clk reg_clk} {
   lassign [::clock_arrival::measure $clock] name pins means
   dict set clock_means $clock $means
+}
+set all_entries {}
+dict for {inst entry} $offsets {
+  lassign $entry clock pin values
+  lappend all_entries [list $inst [sta::sta_to_db_pin $pin] 0.0 $clock]
 }
 set late_groups {}
 dict for {inst entry} $offsets {
@@ -962,6 +990,7 @@ dict for {net_name entries} $late_groups {
   }
   set kept 0
   set slack_before [input_slack $entries]
+  set lateness_before [register_lateness $all_entries $clock_means]
   foreach candidate $candidates {
     lassign $candidate source buffered skipped
     if { $source == "NULL" } {
@@ -978,11 +1007,25 @@ dict for {net_name entries} $late_groups {
     }
     set slew [worst_slew $touched]
     set slack [input_slack $entries]
+    # The new load on the source net must not push another port register
+    # later by more than 3 ps, unless it stays within the start
+    set pushed 0
+    set pushed_worst 0.0
+    dict for {other late_after} [register_lateness $all_entries $clock_means] {
+      if { $other in $names } {
+        continue
+      }
+      if { $late_after > max([dict get $lateness_before $other] + 3.0, $hoist_start) } {
+        incr pushed
+        set pushed_worst [expr { max($pushed_worst, $late_after) }]
+      }
+    }
     set verdict [expr { $late <= $hoist_target && $early <= $hoist_overshoot && max($late, $early) <= 0.5 * $before
-                        && $slew <= $mend_limit && ($slack >= $hoist_setup_margin || $slack >= $slack_before) ? "kept" : "undone" }]
-    puts [format "cts: %2d port registers on %-48s %5.1f ps late; on %s%s (%d level%s skipped): %5.1f late, %5.1f early, slew %4.1f ps, input setup %6.1f ps (was %6.1f), %s" \
+                        && $slew <= $mend_limit && ($slack >= $hoist_setup_margin || $slack >= $slack_before)
+                        && !$pushed ? "kept" : "undone" }]
+    puts [format "cts: %2d port registers on %-48s %5.1f ps late; on %s%s (%d level%s skipped): %5.1f late, %5.1f early, slew %4.1f ps, input setup %6.1f ps (was %6.1f), %d others pushed (to %.1f ps), %s" \
       [llength $iterms] $net_name $before [expr { $buffered ? "a buffer from " : "" }] [$source getName] \
-      $skipped [expr { $skipped > 1 ? "s" : "" }] $late $early $slew $slack $slack_before $verdict]
+      $skipped [expr { $skipped > 1 ? "s" : "" }] $late $early $slew $slack $slack_before $pushed $pushed_worst $verdict]
     if { $verdict == "kept" } {
       set kept 1
       break
