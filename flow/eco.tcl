@@ -240,6 +240,86 @@ proc hold_pass { margin setup_margin } {
   return $swapped
 }
 
+# Pins within 5% of their slew limit at the slow corner
+# A design-wide limit at 95% of the Liberty's 320 ps makes the timer list
+# them; the limit goes back to the Liberty's afterwards.
+set slew_share 0.95
+proc slew_pins { share } {
+  set_max_transition [expr { $share * 320.0 }] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner slow
+  set text [sta::redirect_string_end]
+  set_max_transition 1000.0 [current_design]
+  set pins {}
+  foreach line [split $text \n] {
+    if { [regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name limit slew slack] } {
+      if { ![dict exists $pins $name] } {
+        dict set pins $name $slew
+      }
+    }
+  }
+  return $pins
+}
+
+# Speed up the drivers of pins near their slew limit
+# Sign-off holds every pin to its Liberty slew limit at every corner. In run
+# RC2 one NAND2 input of the stripe macros' write enable, behind a BUFx3
+# and a long wire, read 322.5 ps at SS against 320 ps, where the flow's own
+# repair had judged the net within its limit. The driver of each pin over
+# 95% of its limit steps to the next faster flavour, kept only where the
+# pin's slew falls and hold through the driver stays at the margin or no
+# worse than before.
+proc slew_pass { share hold_margin } {
+  set swapped 0
+  set tried {}
+  dict for {name slew_before} [slew_pins $share] {
+    set pin [sta::find_pin $name]
+    if { $pin eq "" || $pin eq "NULL" || [$pin is_top_level_port] } {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if { $net == "NULL" || [$net getSigType] eq "CLOCK" } {
+      continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] == "OUTPUT" } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "NULL" } {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if { [dict exists $tried [$inst getName]] || [$master isBlock] || [$master isSequential]
+         || [string match ICG* [$master getName]] || [flavour_step $master 1] == "NULL" } {
+      continue
+    }
+    dict set tried [$inst getName] 1
+    set driver_pin [sta::find_pin [pin_name_of $driver]]
+    set hold_before [slack_through $driver_pin min]
+    swap $inst [flavour_step $master 1]
+    set slew_after [get_property $pin slew_max]
+    set hold_after [slack_through $driver_pin min]
+    if { $slew_after < $slew_before - 0.05 && $hold_after >= min($hold_margin, $hold_before) } {
+      set verdict slew
+      incr swapped
+    } else {
+      swap $inst $master
+      set verdict undo
+    }
+    puts [format "eco: %-5s %-40s %s -> %s  slew at %s %.1f -> %.1f ps  hold %.1f -> %.1f ps" \
+      $verdict [$inst getName] [$master getName] [[flavour_step $master 1] getName] \
+      $name $slew_before $slew_after $hold_before $hold_after]
+  }
+  return $swapped
+}
+
+proc pin_name_of { iterm } {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
 # Record the masters before any swap
 set masters_before {}
 foreach inst [$block getInsts] {
@@ -247,6 +327,10 @@ foreach inst [$block getInsts] {
 }
 
 report_eco before
+
+# Mend the slews first, since a faster driver can only help setup
+set slew_swaps [slew_pass $slew_share $hold_margin]
+puts "eco: $slew_swaps slew swaps"
 
 # Swap in rounds until a round changes nothing
 for { set round 1 } { $round <= $rounds } { incr round } {
