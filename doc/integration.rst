@@ -6,6 +6,16 @@ The transcoder carries four refiners. Each one is a hard block named
 ``make handoff`` writes into ``build/handoff/``. This page tells you how to
 place the block, feed it, clock it, test it and read its figures.
 
+A later release candidate, run RC3 (``runs/release.rst``), rebuilt the
+block after three changes: ``test_mode`` reaches the root multiplexers and
+reset bypasses through a kept buffer, the clock-tree step brings late port
+registers forward and repeats distant leaf pins, and the ECO stage mends
+slews near their limit. In RC3 the port registers stand within 36.4 ps of
+the mean at SS, the clock-path slew is within 60 ps at every corner, the
+crossings check passes, and func hold misses by 1.4 ps at FF on two paths
+from ``scan_in[6]``. The figures on this page were not re-read from RC3,
+except where a section names it.
+
 Every figure below comes from run RC1, the release-candidate build. RC1 is
 a clean ``make signoff RUN=RC1`` of commit ``4b5baaf`` with sign-off 1.6d,
 and the hand-off views were built in the same run from its own final

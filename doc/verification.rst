@@ -91,6 +91,14 @@ check catches 93.3% of all mutants and 100% of those in control logic. The
 scan shift simulation passes on the final netlist: each of the 16 chains
 reproduces 432 bits on its own phase.
 
+In the later release candidate run RC3 (``runs/release.rst``), on the RTL
+frozen at ``2caee2d``: the bench passes all 17 items and measures 108
+cycles; gate-level simulation passes every run on both netlists; the
+mutant check catches 29 of its 30 sampled mutants (96.7%) and all 20 in
+control logic; the final netlist's outputs, register next states and
+clocks are proved equal to the RTL and to the synthesized netlist; the
+scan shift simulation passes on the final netlist.
+
 
 Known weaknesses
 ----------------

@@ -320,3 +320,65 @@ reported before the clock tree. Areas are standard cells without macros
      - 0
      - 0
      - `release.rst`
+   * - X0 to X3
+     - RC1's and F2x's databases, configuration of 2caee2d
+     - crossings only (``--only crossings``); 0 crossings from ``test_mode``
+       on RC1 as routed and with its port hold buffer removed, 44 with the
+       held inputs on a net of their own, 42 on F2x
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure_rc2.rst`
+   * - T2
+     - RC1's placement, tree step with the distant-leaf rule and a first
+       form of the port-register move
+     - clock tree (stopped); the move gained nothing at the same depth
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure_rc2.rst`
+   * - T4
+     - RC1's placement, 3764311 tree step
+     - global route; no chain end moved (scan_en marked every chain end as
+       a data port register)
+     -
+     -
+     - +5.4
+     -
+     - -0.5 (FF)
+     -
+     -
+     - `closure_rc2.rst`
+   * - RC2
+     - 7a5c9a0 (RTL 2caee2d), clean checkout, make signoff, 8 threads
+     - whole flow and sign-off; SIGNOFF FAIL (stale crossings row,
+       electrical, record), open slack and clocks
+     - 57,663
+     - 7,744
+     - +13.0 (func)
+     - 0
+     - -1.6 (func FF, scan_in[0])
+     - 0
+     - 0
+     - `closure_rc2.rst`
+   * - RC3
+     - a241adc, fast-forwarded to 962ed47 before the ECO stage, clean
+       build folder, make signoff, 7 threads
+     - whole flow, ECO, sign-off, own scripts and hand-off; SIGNOFF FAIL
+       (stale crossings and clocks rows, record), open slack
+     - 57,671
+     - 7,744
+     - +12.5 (func)
+     - 0
+     - -1.4 (func FF, scan_in[6])
+     - 0
+     - 0
+     - `closure_rc2.rst`, `release.rst`

@@ -1,3 +1,100 @@
+Release candidate run RC3
+=========================
+
+Run RC3 is one ``make signoff RUN=RC3`` in a fresh clone, with ``build/``
+pointing at an empty folder, on 7 threads (RC2's sign-off ran beside it on
+8). The clone began at commit ``a241adc`` and was fast-forwarded to
+``962ed47``, which changes ``flow/eco.tcl`` alone, while detailed routing
+ran, so the ECO stage and every stage after it ran from ``962ed47``; the
+stages before it read no file that differs between the two commits. It is
+therefore not a clean run of one commit, and RC3 is a release candidate,
+not a release. The changes since RC1 and the trials behind them are in
+``closure_rc2.rst``.
+
+Verdict
+-------
+
+::
+
+  SIGNOFF FAIL dieppe (not signed off): 25 passed; failed: crossings, clocks, record; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Crossings and clocks failed only because their pending rows had nothing
+left to hold; every one of their items passed. The record held RC1's
+figures. Slack is the one open class: func hold -1.0 ps at SS and -1.4 ps
+at FF, ``scan_in[6]`` to ``u_refiner.u_window_fetch.g_history[1].middle[87]``
+(SI), chain 6's first register; 2 of 15,247 endpoints at FF, 2.8 ps in
+all.
+
+Figures (``report.json`` of RC3 and the own scripts in the same run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - RC3
+     - RC1
+   * - setup, func SS
+     - +12.5 ps
+     - +10.2 ps
+   * - hold, func SS / TT / FF
+     - -1.0 / +1.0 / -1.4 ps
+     - +0.4 / +5.8 / -4.8 ps
+   * - hold, shift and capture FF
+     - +1.7 ps
+     - +1.7 / +2.0 ps
+   * - port-register skew, SS / TT / FF (limit 47.2 ps)
+     - 36.4 / 24.5 / 18.6 ps
+     - 59.5 / 49.3 / 42.4 ps
+   * - clock-pin slew at TT (limit 60 ps)
+     - 43.8 ps
+     - 59.5 ps
+   * - clock-path slew, every tree pin, worst corner (own script)
+     - 59.2 ps at SS
+     - 63.3 ps at SS
+   * - crossings from ``test_mode`` (static entry)
+     - 44
+     - 0 (entry failed)
+   * - IR drop, functional
+     - 8.02 mV (1.27%) on VSS at 58.86 mW
+     - 8.02 mV (1.27%) at 58.78 mW
+   * - cells: synthesis / placed
+     - 51,499 / 57,671
+     - 51,625 / 57,602
+   * - die, utilization
+     - 261.09 x 164.70 um (42,984 um2), 52.52%
+     - 261.09 x 164.70 um (43,002 um2), 52.50%
+   * - SLVT share, hold buffers
+     - 11.20%; 4,474 (4.21% of cell area)
+     - 11.01%; 4,434 (4.17%)
+
+The worst setup and hold path of each mode are in ``signoff_paths.txt``.
+
+The record and the release
+--------------------------
+
+Two more sign-off runs read RC3's database from a second clone whose
+``build/`` pointed at RC3's build folder. The first, with ``--record``, at
+commit ``6dcdf4b`` (pending rows for crossings, clocks and the own clock
+slew removed; the slack row with RC3's figures), wrote RC3's figures to
+``runs/signoff.csv`` (commit ``0dff707``)::
+
+  SIGNOFF OPEN dieppe (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The second, with ``--release``, at commit ``0dff707``, compared the
+figures with that record and applied the release bars::
+
+  SIGNOFF FAIL dieppe (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Slack fails on the same two hold endpoints as above; every other check
+passes, the record among them.
+
+Own scripts and hand-off in RC3: every own script passed. Shift-mode IR
+with random fill (own script, SS extraction): VDD 7.668 mV (1.22%), VSS
+7.973 mV (1.27%) at 1.25 times the functional 58.86 mW, limit 18.9 mV.
+The hand-off read-back found 0 misses in 18 views, and ``manifest.tsv``
+names commit ``962ed4756da5`` and run RC3. ``make signoff`` ended with
+``make: signoff failed``, since sign-off did not pass.
+
 Release candidate run RC1
 =========================
 
@@ -43,9 +140,14 @@ Verdict
        goals
 
 The slack misses are new in RC1. Func mode times the scan inputs against
-``clk``, while the flow's SDC times them against ``test_clk``, so no repair
-stage saw this hold path, and the ECO's flavour swaps took it only from
--41.7 ps of TNS to -9.0 ps. The ready delay buffer at global route closed
+``clk``, and the ECO's flavour swaps took the hold TNS only from -41.7 ps
+to -9.0 ps. (Correction, from the work in ``closure_rc2.rst``: this record
+first said that the flow's SDC times the scan inputs against ``test_clk``
+only, so that no repair stage saw the path. The flow's SDC times them
+against ``clk`` as well, with ``-add_delay``, and repair did pad
+``scan_in[4]`` with four hold buffers; the path missed because sign-off
+read ``span[57]``'s clock 66.6 ps after the reference register's at FF,
+later than the flow's estimate.) The ready delay buffer at global route closed
 F3's 8.4 ps on ``vec_data``: no path from ``vec_ready`` misses in RC1.
 
 The record and the release

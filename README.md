@@ -12,51 +12,53 @@ macros, about 51,000 cells and staggered-shift scan in 16 chains.
 
 ![Routed layout](doc/images/dieppe_routed.png)
 
-The picture shows the routed block of run RC1 (`make signoff` from a clean
-checkout of commit `4b5baaf`): the eight window macros along the north edge
-in facing pairs, the two stripe macros at the east end with a gap of 8 rows
+The picture shows the routed block of run RC3 (`make signoff` from a
+clean clone, see below): the eight window macros along the north edge in
+facing pairs, the two stripe macros at the east end with a gap of 8 rows
 between them, and the seed and vector macros on the south side.
 
-**The design is not signed off.** Release 1.0 is commit `4b5baaf`, from
-which run RC1 rebuilt every stage from an empty build folder and ran the
-whole `signoff` run, every own script and the hand-off views (records in
-`runs/release.rst`). Sign-off with the release bars ends in SIGNOFF FAIL,
-26 checks passed and three failed. Func hold at FF misses by up to 4.8 ps
-on six paths, four from scan inputs to the first flop of their chains and
-two from `win_tdata` by 0.1 and 0.2 ps. Three port registers stand up to
-59.5 ps from the mean against 47.2 ps. The crossings entry for `test_mode`
-matches no crossing. The own clock-tree script fails on five clock pins at
-63.3 ps at SS against the modes' 60 ps. Everything else passes, setup in
-every mode and corner, routing, DRC, LVS, IR and power among it. What is
-open, with its figure and cause, is listed in `signoff/pending`.
+**The design is not signed off.** The latest release candidate, run RC3,
+rebuilt every stage from an empty build folder and ran the whole `signoff`
+run, every own script and the hand-off views (records in
+`runs/closure_rc2.rst` and `runs/release.rst`). Its clone began at commit
+`a241adc` and was fast-forwarded to `962ed47`, which changes only the ECO
+stage's script, before that stage ran. One class stays open: func hold
+misses by 1.0 ps at SS and 1.4 ps at FF on two endpoints, from `scan_in[6]`
+to the first register of chain 6. Every other check passes in RC3: setup in
+every mode and corner, port-register skew, clock slew, crossings,
+electrical, routing, DRC, LVS, IR and power, and every own script. The
+record check compared RC3 with RC1's record. A `--record` run then wrote
+RC3's figures to `runs/signoff.csv` (SIGNOFF OPEN, 27 passed, slack open),
+and the `--release` run ended in SIGNOFF FAIL with 28 checks passed and
+slack failed (`runs/release.rst`). What is open, with its figure and cause, is listed
+in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| block interval, four channels, 16 lanes | at most 112 cycles | 108 cycles | RC1 (bench `workload`) |
-| cells (planned 50,000, ceiling 100,000) | at most 100,000 | 51,625 after synthesis; 57,602 in the final database | RC1 |
-| setup at SS, 0.63 V, 100 C, all modes | no negative slack | func +10.2 ps, shift and capture +505.3 ps | RC1 |
-| hold at SS, TT and FF, all modes | no negative slack | func -4.8 ps at FF (6 endpoints: `scan_in[0,4,8,10]` to their chains' first flops, `win_tdata[45,123]` by 0.2 and 0.1 ps), +0.4 ps at SS, +5.8 ps at TT; shift +1.7 ps and capture +2.0 ps at FF (missed) | RC1 |
-| static IR, each rail, 1.25 times peak | 3% (18.9 mV) | functional 8.02 mV (1.27%) at the workload's 58.78 mW, against 2.4%; shift mode in `runs/release.rst` | RC1, own script |
-| SLVT share of cells | at most 32% | 11.01% | own script, RC1 |
-| hold buffer area | under 10% of cell area | 4.17% (4,434 buffers) | own script, RC1 |
-| utilization | 52% within one point | 52.50% | own script, RC1 |
-| outline | die 42,500 to 43,350 um2 at 1.6:1 | core 256.77 x 160.38 um (1.601:1), die 261.09 x 164.70 um, 43,002 um2 | RC1 |
-| scan chains | 16, four per phase, within 5% | 16 chains of 431 to 432 flops (0.23%); each shifts 432 bits on its own phase in the final netlist | own scripts, RC1 |
-| port budgets (win, seed, luma, vec, reg) | 40, 45, 50, 65, 40% outside | met in every mode but the hold path above | RC1 |
-| port-register skew | within 5% of the period (47.2 ps) | 59.5 ps at SS, 49.3 ps at TT on three window_fetch registers (missed) | RC1 |
-| memory BIST | expected signature | bench `bist` passes on the final netlist | RC1 (gatesim) |
-| clock-pin slew | 60 ps at the typical corner | 59.5 ps | RC1 |
-| clock-path slew, every tree pin | 60 ps at every corner (mode constraints) | 63.3 ps at five pins at SS (missed); within at TT and FF | own script, RC1 |
-| routing, DRC, LVS | clean | 0 routing violations; DRC and LVS pass | RC1 |
+| block interval, four channels, 16 lanes | at most 112 cycles | 108 cycles | RC3 (bench `workload`) |
+| cells (planned 50,000, ceiling 100,000) | at most 100,000 | 51,499 after synthesis; 57,671 placed in the final database | RC3 |
+| setup at SS, 0.63 V, 100 C, all modes | no negative slack | func +12.5 ps, shift and capture +446.4 ps | RC3 |
+| hold at SS, TT and FF, all modes | no negative slack | func -1.0 ps at SS and -1.4 ps at FF (`scan_in[6]` to chain 6's first register, 2 endpoints), +1.0 ps at TT; shift and capture +1.7 ps at FF (missed) | RC3 |
+| static IR, each rail, 1.25 times peak | 3% (18.9 mV) | functional 8.02 mV (1.27%) at the workload's 58.86 mW, against 2.4%; shift mode in `runs/release.rst` | RC3 |
+| SLVT share of cells | at most 32% | 11.20% | own script, RC3 |
+| hold buffer area | under 10% of cell area | 4.21% (4,474 buffers) | own script, RC3 |
+| utilization | 52% within one point | 52.52% | RC3 |
+| outline | die 42,500 to 43,350 um2 at 1.6:1 | core 256.77 x 160.38 um (1.601:1), die 261.09 x 164.70 um, 42,984 um2 | RC3 |
+| scan chains | 16, four per phase, within 5% | 16 chains of 431 to 432 flops (0.23%); each shifts 432 bits on its own phase in the final netlist | own scripts, RC3 |
+| port budgets (win, seed, luma, vec, reg) | 40, 45, 50, 65, 40% outside | met in every mode but the hold path above | RC3 |
+| port-register skew | within 5% of the period (47.2 ps) | 36.4 ps at SS, 24.5 ps at TT, 18.6 ps at FF | RC3 |
+| memory BIST | expected signature | bench `bist` passes on the final netlist | RC3 (gatesim) |
+| clock-pin slew | 60 ps at the typical corner | 43.8 ps | RC3 |
+| clock-path slew, every tree pin | 60 ps at every corner (mode constraints) | 59.2 ps at SS, the worst corner | own script, RC3 |
+| routing, DRC, LVS | clean | 0 routing violations; DRC and LVS pass | RC3 |
 
-**Release 1.0** is commit `4b5baaf`. The commits after it add records only
-(`runs/`, `doc/`, this README and `signoff/pending`) and change no file
-that the flow or the constraints read, so `git checkout 4b5baaf && make signoff` rebuilds the
-released database.
+**Release 1.0** is commit `4b5baaf` (run RC1, `runs/release.rst`), the
+last release; RC3 is a release candidate, not a release, since it is not
+a clean run of one commit and the block is not signed off.
 
-**RTL freeze:** the RTL is frozen at commit `3afbcd5` (see the
-specification's section on the RTL freeze, which gives the two changes
-after the first freeze at `dc995d0` and their reasons). Coverage runs in CI
+**RTL freeze:** the RTL is frozen at commit `2caee2d` (see the
+specification's section on the RTL freeze, which gives the changes after
+the first freeze at `dc995d0` and their reasons). Coverage runs in CI
 from the freeze on.
 
 
