@@ -30,15 +30,15 @@ electrical, routing, DRC, LVS, IR and power, and every own script. The
 record check compared RC3 with RC1's record. A `--record` run then wrote
 RC3's figures to `runs/signoff.csv` (SIGNOFF OPEN, 27 passed, slack open),
 and the `--release` run ended in SIGNOFF FAIL with 28 checks passed and
-slack failed (`runs/release.rst`). What is open, with its figure and cause, is listed
-in `signoff/pending`.
+slack failed (`runs/release.rst`). What is open, with its figure and
+cause, is listed in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | block interval, four channels, 16 lanes | at most 112 cycles | 108 cycles | RC3 (bench `workload`) |
 | cells (planned 50,000, ceiling 100,000) | at most 100,000 | 51,499 after synthesis; 57,671 placed in the final database | RC3 |
 | setup at SS, 0.63 V, 100 C, all modes | no negative slack | func +12.5 ps, shift and capture +446.4 ps | RC3 |
-| hold at SS, TT and FF, all modes | no negative slack | func -1.0 ps at SS and -1.4 ps at FF (`scan_in[6]` to chain 6's first register, 2 endpoints), +1.0 ps at TT; shift and capture +1.7 ps at FF (missed) | RC3 |
+| hold at SS, TT and FF, all modes | no negative slack | func -1.0 ps at SS and -1.4 ps at FF (missed: `scan_in[6]` to chain 6's first register, 2 endpoints), +1.0 ps at TT; shift and capture +1.7 ps at FF | RC3 |
 | static IR, each rail, 1.25 times peak | 3% (18.9 mV) | functional 8.02 mV (1.27%) at the workload's 58.86 mW, against 2.4%; shift mode in `runs/release.rst` | RC3 |
 | SLVT share of cells | at most 32% | 11.20% | own script, RC3 |
 | hold buffer area | under 10% of cell area | 4.21% (4,474 buffers) | own script, RC3 |
