@@ -229,7 +229,7 @@ only, so those stages have the same inputs at both commits; a clean run of
 
 The tree step moved 21 groups (the 56.3 ps window_load group to 13.5 to
 20.2 ps early, seven of eight vector_out groups, the reset synchronizers
-from 47.9 to 8.7 ps late) and left 17 groups of 20.3 to 35.3 ps; the
+from 47.9 to 8.7 ps late) and left 15 groups of 20.3 to 35.3 ps; the
 report then read the port registers from 11.3 ps before to 40.8 ps after
 the mean at SS. In the ECO stage the slew pass swapped the same driver as
 in the trial (``place7101``, L to SL, 308.1 to 295.9 ps on the flow's
