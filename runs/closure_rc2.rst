@@ -144,7 +144,7 @@ Trials, in order:
        (``17dd188``)
      - 36 groups over 20 ps; the reset synchronizers (47.9 ps late),
        the BIST signature registers and 7 of 8 vector_out groups moved
-       to within 7.3 ps; the four window_load registers 56.3 ps late
+       to within 8.7 ps; the four window_load registers 56.3 ps late
        found no candidate: onto the net above, slew 58.2 ps; on a buffer
        from two levels up, 13.5 to 20.2 ps early, refused by the 10 ps
        window; stopped after the tree step
