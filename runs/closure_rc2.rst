@@ -271,14 +271,26 @@ removed after RC3 (commit ``6dcdf4b``); the slack row took RC3's figures.
 Open after RC3
 --------------
 
-- Func hold on the scan inputs: in RC1, RC2 and RC3 sign-off read the
-  paths from ``scan_in`` to the first register of a chain 16 to 20 ps worse
-  than the flow's last repair, which holds them to 15 ps on its own
-  parasitics and reference register. RC3 misses by 1.0 ps at SS and 1.4 ps
-  at FF. The ECO stage cannot add delay there (the hold buffers are
-  already of the slowest flavour). Not tried: a larger hold margin for the
-  scan inputs alone in the flow's SDC (a change to every stage's inputs,
-  and so a full run), or a buffer ECO with incremental routing.
+- Func hold on the scan inputs: RC3 misses by 1.0 ps at SS and 1.4 ps at
+  FF on ``scan_in[6]`` to ``g_history[1].middle[87]``/SI. Read with the
+  flow's SDC and placement estimates after the tree's repair (trial T5
+  below), the same path had +39.3 ps at FF: the port's own delay, the
+  driving cell into the long net from the ``scan_in`` pin, read 81.9 ps,
+  where sign-off reads 13.7 ps at the pin, 30.2 ps in the one hold buffer
+  that global route added and 7.4 ps of wire. The flow's estimate of that
+  net is so much slower than the routed wire that no repair stage sees the
+  miss; the ECO stage sees it (-3.0 ps at FF on its extraction) but cannot
+  add delay, since the hold buffer is already of the slowest flavour. Not
+  tried: hold repair of port-input paths on extracted parasitics with a
+  buffer ECO and incremental routing, or a wire estimate for the port
+  nets that matches their routing.
+- T5 (dropped): a flow SDC with 10 ps of extra hold on the scan inputs
+  against ``clk`` (a minimum input delay of -10 ps), run as a clean
+  ``make signoff`` on a branch (commit ``51228ee``, not on ``main``). Every
+  stage up to global route gave RC3's figures to the last digit (tree step
+  the same 21 moves, repair and global route the same slacks), since the
+  flow read those paths with far more than 25 ps of hold slack. The run
+  was stopped after detailed routing.
 - The guard against pushing other port registers compares each move with
   the state before it, so several moves on one net can add up: RC3's tree
   step report read the latest port register 40.8 ps late on estimates,
