@@ -46,11 +46,18 @@ set_disable_inferred_clock_gating [get_fanin -to $root_mux_outputs -flat -only_c
 source /opt/signoff/sdc.tcl
 
 # Set a port's delay outside as a share of its clock's period
+# A minimum other than 0 is given as -min_delay followed by its value in ps.
 proc port_delay {direction clock share ports args} {
+  set min 0
+  set at [lsearch -exact $args -min_delay]
+  if {$at >= 0} {
+    set min [lindex $args [expr {$at + 1}]]
+    set args [lreplace $args $at [expr {$at + 1}]]
+  }
   set outside [at_mean_arrival $clock]
   set budget [format %.1f [expr {$share * [get_property [get_clocks $clock] period]}]]
   set_${direction}_delay {*}$outside -max $budget {*}$args $ports
-  set_${direction}_delay {*}$outside -min 0 {*}$args $ports
+  set_${direction}_delay {*}$outside -min $min {*}$args $ports
 }
 
 # window loads
@@ -76,9 +83,28 @@ port_delay output reg_clk 0.40 [get_ports {reg_ack reg_err reg_rdata*}]
 # test ports
 # The scan ports count from clk as well, since func mode times the chains'
 # ends against it.
+#
+# Against clk the scan inputs take 25 ps of extra hold here (a minimum input
+# delay of -25 ps, where the mode constraints give 0), so that the flow's
+# hold repair leaves them enough for the step to sign-off. In run RC3 the
+# path from scan_in[6] to chain 6's first register (SI) read, at FF:
+#   +26.7 ps  global route's estimate, after its repair with a 15 ps margin
+#   +11.9 ps  the routed database's extraction, with these constraints: the
+#             net from the pin read 16.8 fF on the estimate and 9.3 fF
+#             routed, and the data path 69.7 against 51.0 ps
+#    -3.0 ps  the same database with the func mode constraints, whose
+#             port budget counts from another reference register (chosen
+#             with the mode's case analysis and the routed parasitics); the
+#             capture clock arrives 15 ps later against it than here
+#    -1.4 ps  sign-off
+# scan_in[0] read -2.9 ps at the third step as well. About 30 ps are lost
+# between the estimate and sign-off, against the repair's 15 ps margin;
+# 25 ps more leaves about +10 ps at sign-off. Only hold repair reads the
+# minimum delays, and the scan inputs' setup budget (40% of the period)
+# leaves hundreds of ps for the extra hold buffers.
 port_delay input test_clk 0.40 [get_ports {test_mode scan_en scan_in*}]
 port_delay output test_clk 0.40 [get_ports scan_out*]
-port_delay input clk 0.40 [get_ports scan_in*] -add_delay
+port_delay input clk 0.40 [get_ports scan_in*] -add_delay -min_delay -25
 port_delay output clk 0.40 [get_ports scan_out*] -add_delay
 
 # Register port crossings
