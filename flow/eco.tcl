@@ -1,28 +1,72 @@
 # ECO by master swaps on the routed database
+#
+# The stage runs once for each mode, each run reading the database that the
+# one before wrote: func (slew, setup and hold), then shift and capture
+# (hold, and setup where a hold swap costs it). ECO_MODE names the mode,
+# ECO_SDC its constraints, ECO_IN and ECO_OUT the databases. In run RC4 the
+# only sign-off miss was shift and capture hold at FF, -0.06 ps from
+# reg_wdata[1] to u_reg_port.held_data[1] (D), a path that the func
+# constraints time against reg_clk with thousands of ps to spare, so a
+# func-only ECO could not see it. A cell that a shift or capture hold swap
+# would slow must keep ECO_FUNC_GUARD ps of func setup slack, read in the
+# func run before any such swap.
 
 source [file dirname [info script]]/stage.tcl
 source [file dirname [info script]]/eco_helpers.tcl
 
-# Load both corners, the routed database and its parasitics
+set eco_mode [expr { [info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func" }]
+set eco_in [expr { [info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_2_route.odb" }]
+set eco_out [expr { [info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_3_eco.odb" }]
+set func_guard [expr { [info exists ::env(ECO_FUNC_GUARD)] ? $::env(ECO_FUNC_GUARD) : 20.0 }]
+set guard_file $::env(RESULTS_DIR)/5_3_eco_func_setup.txt
+if { [lsearch -exact {func shift capture} $eco_mode] < 0 } {
+  utl::error FLW 805 "ECO_MODE $eco_mode is none of func, shift and capture"
+}
+
+# Load the corners, the routed database and its parasitics
 # The order is sign-off's: parasitics ahead of the constraints, whose port
-# budgets count from the registers' mean clock arrival.
+# budgets count from the registers' mean clock arrival. func loads the slow
+# and the fast corner, since it repairs setup at SS and hold at FF. shift
+# and capture load the fast corner alone, in a run of its own as sign-off
+# times each corner, with sign-off's propagated clocks and on-chip
+# variation: the registers' mean clock arrival, and so each port's
+# reference register, depends on the corners in the session. With both
+# corners loaded, RC4's shift database read -258 ps of hold at FF, where
+# sign-off read -0.06 ps; with the fast corner alone it read -0.06 ps.
+if { $eco_mode eq "func" } {
+  set eco_corners {slow fast}
+} else {
+  set eco_corners {fast}
+}
+set setup_corner [lindex $eco_corners 0]
+set hold_corner [lindex $eco_corners end]
 source $::env(PLATFORM_TCL)
-define_corners slow fast
-foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-  read_liberty -corner slow $lib
+define_corners {*}$eco_corners
+foreach corner $eco_corners {
+  set libs [expr { $corner eq "slow" ? $::env(WC_NLDM_LIB_FILES) : $::env(BC_NLDM_LIB_FILES) }]
+  foreach lib [concat $libs $::env(ADDITIONAL_LIBS)] {
+    read_liberty -corner $corner $lib
+  }
 }
-foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-  read_liberty -corner fast $lib
-}
-read_db $::env(RESULTS_DIR)/5_2_route.odb
+read_db $::env(RESULTS_DIR)/$eco_in
 rename_clashing_nets
 set spef $::env(RESULTS_DIR)/5_2_route.spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+foreach corner $eco_corners {
+  read_spef -corner $corner $spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
-puts "eco: read 5_2_route.odb with [file tail $spef] and [file tail $::env(ECO_SDC)] at corners slow and fast"
+if { $eco_mode eq "func" } {
+  set_propagated_clock [all_clocks]
+} else {
+  foreach clock [all_clocks] {
+    if { ![$clock is_virtual] } {
+      set_propagated_clock $clock
+    }
+  }
+  sta::set_analysis_type_cmd on_chip_variation
+}
+puts "eco: mode $eco_mode, read $eco_in with [file tail $spef] and [file tail $::env(ECO_SDC)] at corners $eco_corners"
 
 set block [ord::get_db_block]
 set wires_before [wire_census]
@@ -34,7 +78,7 @@ set hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_M
 # Report setup and hold at both corners
 proc report_eco { label } {
   set figures {}
-  foreach corner {slow fast} {
+  foreach corner $::eco_corners {
     set setup [sta::worst_slack -corner $corner -max]
     set setup_tns [sta::total_negative_slack -corner $corner -max]
     set hold [sta::worst_slack -corner $corner -min]
@@ -126,7 +170,7 @@ proc setup_fix { endpoints margin hold_margin { skip {} } } {
   }
   foreach endpoint $endpoints {
     while { 1 } {
-      set path [worst_path -to $endpoint -path_delay max -corner slow]
+      set path [worst_path -to $endpoint -path_delay max -corner $::setup_corner]
       if { $path eq "" || [get_property $path slack] >= $margin } {
         break
       }
@@ -164,9 +208,9 @@ proc setup_fix { endpoints margin hold_margin { skip {} } } {
   return $kept
 }
 
-# Find the endpoints that miss the setup margin at the slow corner
+# Find the endpoints that miss the setup margin at the setup corner
 proc setup_endpoints { margin } {
-  return [failing_endpoints [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+  return [failing_endpoints [find_timing_paths -path_delay max -corner $::setup_corner -group_path_count 1000 \
     -endpoint_path_count 1 -slack_max $margin -sort_by_slack]]
 }
 
@@ -201,6 +245,10 @@ proc hold_pass { margin setup_margin } {
         if { [dict exists $tried [$inst getName]] || [flavour_step [$inst getMaster] -1] == "NULL" } {
           continue
         }
+        if { [dict size $::func_setup] && (![dict exists $::func_setup [$inst getName]]
+             || [dict get $::func_setup [$inst getName]] < $::func_guard) } {
+          continue
+        }
         lappend candidates [list $inst $pin [slack_through $pin max]]
       }
       if { ![llength $candidates] } {
@@ -209,7 +257,7 @@ proc hold_pass { margin setup_margin } {
       lassign [lindex [lsort -real -decreasing -index 2 $candidates] 0] inst pin setup_before
       dict set tried [$inst getName] 1
       set old [$inst getMaster]
-      set worst_setup [sta::worst_slack -corner slow -max]
+      set worst_setup [sta::worst_slack -corner $::setup_corner -max]
       set hold_before [slack_through $pin min]
       swap $inst [flavour_step $old -1]
       set setup_after [slack_through $pin max]
@@ -230,7 +278,7 @@ proc hold_pass { margin setup_margin } {
           [llength $recovered] $setup_after $hold_after [$inst getName]]
       }
       if { $setup_after >= $setup_margin && $hold_after > $hold_before + 0.05
-           && [sta::worst_slack -corner slow -max] >= min($setup_margin, $worst_setup) } {
+           && [sta::worst_slack -corner $::setup_corner -max] >= min($setup_margin, $worst_setup) } {
         incr swapped [expr { 1 + [llength $recovered] }]
       } else {
         undo_swaps [concat [list [list $inst $old]] $recovered]
@@ -320,6 +368,58 @@ proc pin_name_of { iterm } {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Write the func setup slack of every cell that a hold swap could slow
+# The worst slack of the cell's outputs over both corners, in ps.
+proc write_func_setup { file_name } {
+  set out [open $file_name w]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [$master isSequential] || [flavour_step $master -1] == "NULL" } {
+      continue
+    }
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getIoType] ne "OUTPUT" || [$iterm getNet] == "NULL" } {
+        continue
+      }
+      set pin [sta::find_pin [pin_name_of $iterm]]
+      if { $pin eq "" || $pin eq "NULL" } {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if { [string is double -strict $slack] && $slack < $worst } {
+        set worst $slack
+      }
+    }
+    puts $out [format "%s %.1f" [$inst getName] $worst]
+    incr count
+  }
+  close $out
+  puts "eco: wrote the func setup slack of $count cells"
+}
+
+# Read them back; a missing or empty file stops the stage
+proc read_func_setup { file_name } {
+  if { ![file exists $file_name] } {
+    utl::error FLW 806 "$file_name is missing; the func ECO run writes it"
+  }
+  set slacks {}
+  set in [open $file_name]
+  foreach line [split [read $in] \n] {
+    if { [llength $line] == 2 } {
+      dict set slacks [lindex $line 0] [lindex $line 1]
+    } elseif { [string trim $line] ne "" } {
+      utl::error FLW 807 "unparsed line in $file_name: $line"
+    }
+  }
+  close $in
+  if { ![dict size $slacks] } {
+    utl::error FLW 808 "$file_name holds no cells"
+  }
+  return $slacks
+}
+
 # Record the masters before any swap
 set masters_before {}
 foreach inst [$block getInsts] {
@@ -328,9 +428,17 @@ foreach inst [$block getInsts] {
 
 report_eco before
 
-# Mend the slews first, since a faster driver can only help setup
-set slew_swaps [slew_pass $slew_share $hold_margin]
-puts "eco: $slew_swaps slew swaps"
+# In func, mend the slews first, since a faster driver can only help setup,
+# and keep the func setup slack of the cells for the other modes' guard.
+# Slews do not depend on the mode's clocks, so the func run alone mends them.
+set func_setup {}
+if { $eco_mode eq "func" } {
+  set slew_swaps [slew_pass $slew_share $hold_margin]
+  puts "eco: $slew_swaps slew swaps"
+} else {
+  set func_setup [read_func_setup $guard_file]
+  puts "eco: [dict size $func_setup] cells with their func setup slack; a hold swap keeps $func_guard ps"
+}
 
 # Swap in rounds until a round changes nothing
 for { set round 1 } { $round <= $rounds } { incr round } {
@@ -352,7 +460,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $changed] cells changed master"
-set report [open $::env(REPORTS_DIR)/5_3_eco_swaps.txt w]
+set report [open $::env(REPORTS_DIR)/5_3_eco_${eco_mode}_swaps.txt w]
 puts $report [join $changed \n]
 close $report
 
@@ -362,14 +470,18 @@ check_wires $wires_before [wire_census]
 # Time the result on freshly read parasitics
 # The swaps replace cells in the timer. Reading the SPEF again makes sure
 # that no swapped cell's nets lost their annotation.
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+foreach corner $eco_corners {
+  read_spef -corner $corner $spef
+}
 set figures_after [report_eco after]
-report_checks -path_delay max -corner slow -format end -group_path_count 10
-report_checks -path_delay min -corner fast -format end -group_path_count 10
-report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1
-report_checks -path_delay min -corner fast -fields {fanout cap slew} -digits 1
+report_checks -path_delay max -corner $setup_corner -format end -group_path_count 10
+report_checks -path_delay min -corner $hold_corner -format end -group_path_count 10
+report_checks -path_delay max -corner $setup_corner -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -corner $hold_corner -fields {fanout cap slew} -digits 1
 
-report_stage 5_3_eco [concat [list swapped_cells [llength $changed]] $figures_after]
-write_db $::env(RESULTS_DIR)/5_3_eco.odb
-puts "stage: wrote 5_3_eco.odb"
+if { $eco_mode eq "func" } {
+  write_func_setup $guard_file
+}
+report_stage [file rootname $eco_out] [concat [list eco_mode $eco_mode swapped_cells [llength $changed]] $figures_after]
+write_db $::env(RESULTS_DIR)/$eco_out
+puts "stage: wrote $eco_out"
