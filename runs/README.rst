@@ -382,3 +382,38 @@ reported before the clock tree. Areas are standard cells without macros
      - 0
      - 0
      - `closure_rc2.rst`, `release.rst`
+   * - D1
+     - RC3's databases, read again
+     - timing reads of one scan-input path at global route, routed and
+       with the func constraints
+     -
+     -
+     -
+     -
+     - +26.7 / +11.9 / -3.0 (FF, scan_in[6])
+     -
+     -
+     - `closure_rc4.rst`
+   * - RC4
+     - 3e2836d, clean checkout, make signoff, 8 threads
+     - whole flow, ECO, sign-off, own scripts and hand-off; SIGNOFF OPEN,
+       slack open (shift and capture hold)
+     - 57,698
+     - 7,746
+     - +7.2 (func)
+     - 0
+     - -0.06 (shift and capture FF, reg_wdata[1])
+     - 0
+     - 0
+     - `closure_rc4.rst`
+   * - T6
+     - RC4's routed database, ECO of c67c44f
+     - ECO for each mode, finish, `signoff run --only slack`
+     -
+     -
+     - +7.2 (func)
+     - 0
+     - +2.0 (every mode)
+     -
+     -
+     - `closure_rc4.rst`

@@ -297,3 +297,5 @@ Open after RC3
   later than any group that it had left (35.3 ps). Sign-off read the
   latest at 36.4 ps.
 - RC3 is not a clean run of a single commit (above).
+
+The work on this item continues in ``closure_rc4.rst``.
