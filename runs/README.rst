@@ -417,3 +417,15 @@ reported before the clock tree. Areas are standard cells without macros
      -
      -
      - `closure_rc4.rst`
+   * - RC5
+     - b48d68d, clean checkout, make signoff, 8 threads
+     - whole flow, ECO for each mode, sign-off, own scripts and hand-off;
+       SIGNOFF PASS, 29 passed
+     - 57,698
+     - 7,746
+     - +7.2 (func)
+     - 0
+     - +2.0 (shift and capture FF, reg_wdata[1])
+     - 0
+     - 0
+     - `closure_rc4.rst`, `release.rst`

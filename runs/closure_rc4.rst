@@ -133,6 +133,43 @@ slack`` on that database passed 72 of 73 items; the 73rd was the pending
 row for slack, with nothing left to fail under it (hold 2.0 ps, setup
 7.2 ps). The row was removed (commit ``b48d68d``).
 
+Run RC5
+-------
+
+``make signoff RUN=RC5`` in a fresh clone of commit ``b48d68d`` with
+``build/`` pointing at an empty folder, 8 threads, one commit from start
+to end (``release.rst``). Every stage up to detailed routing gave RC4's
+figures to the last digit. The func ECO run made RC4's two swaps, the
+shift run the 13 input-buffer swaps of trial T6, the capture run none.
+
+::
+
+  SIGNOFF PASS dieppe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - RC3
+     - RC4
+     - RC5
+   * - hold, func SS / TT / FF
+     - -1.0 / +1.0 / -1.4 ps
+     - +5.2 / +10.3 / +2.2 ps
+     - +5.2 / +10.3 / +2.2 ps
+   * - hold, shift and capture FF
+     - +1.7 ps
+     - -0.06 ps
+     - +2.0 ps
+   * - setup, func SS
+     - +12.5 ps
+     - +7.2 ps
+     - +7.2 ps
+   * - port-register skew at SS
+     - 36.4 ps
+     - 35.8 ps
+     - 35.8 ps
+
 Open weaknesses
 ---------------
 

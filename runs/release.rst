@@ -1,3 +1,134 @@
+Release candidate run RC5
+=========================
+
+Run RC5 is one ``make signoff RUN=RC5`` in a fresh clone of commit
+``b48d68d``, with ``build/`` pointing at an empty folder, on 8 threads,
+from synthesis to GDS, the ECO runs for func, shift and capture, the
+fill, ``signoff run signoff/dieppe.toml``, every own script and the
+hand-off views, all from that one commit. A first start of RC5 at
+``c67c44f`` was stopped during synthesis, since that commit still held the
+pending row for slack, which the run would have failed as stale. The
+changes since RC3 and the runs behind them are in ``closure_rc4.rst``.
+
+Verdict
+-------
+
+::
+
+  SIGNOFF PASS dieppe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared RC5 with RC3's record and passed 18 of 18.
+
+Figures (``report.json`` of RC5 and the own scripts in the same run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - RC5
+     - RC3
+   * - setup, func SS / TT / FF
+     - +7.2 / +103.4 / +136.9 ps
+     - +12.5 ps at SS
+   * - setup, shift and capture SS
+     - +444.7 ps
+     - +446.4 ps
+   * - hold, func SS / TT / FF
+     - +5.2 / +10.3 / +2.2 ps
+     - -1.0 / +1.0 / -1.4 ps
+   * - hold, shift and capture SS / TT / FF
+     - +21.2 / +13.1 / +2.0 ps
+     - +1.7 ps at FF
+   * - port-register skew, SS / TT / FF (limit 47.2 ps)
+     - 35.8 / 24.0 / 18.3 ps
+     - 36.4 / 24.5 / 18.6 ps
+   * - clock-pin slew at TT (limit 60 ps)
+     - 43.9 ps
+     - 43.8 ps
+   * - clock-path slew, every tree pin, worst corner (own script)
+     - 58.8 ps at SS
+     - 59.2 ps at SS
+   * - crossings from ``test_mode`` (static entry)
+     - 42
+     - 44
+   * - electrical, worst slew and capacitance
+     - 293.9 ps at SS (limit 320), 15.5 fF at FF (limit 23.0)
+     - passed
+   * - IR drop, functional (limit 2.4% in this check)
+     - VDD 7.78 mV (1.24%), VSS 8.01 mV (1.27%) at 58.85 mW
+     - 8.02 mV (1.27%) at 58.86 mW
+   * - global route
+     - usage 17.76%, overflow 0
+     - overflow 0
+   * - routing, DRC, LVS
+     - 0 routing violations, 0 opens, 0 shorts; 258 deck rules; LVS passed
+     - the same
+   * - cells: synthesis / placed
+     - 51,499 / 57,698
+     - 51,499 / 57,671
+   * - die, utilization
+     - 260.98 x 164.70 um (42,984 um2), 52.52%
+     - 42,984 um2, 52.52%
+   * - SLVT share, hold buffers
+     - 11.19%; 4,501 (4.24% of cell area)
+     - 11.20%; 4,474 (4.21%)
+   * - coverage, mutants
+     - lines 100%, branches 100%; mutants 96.7%, control 100%
+     - mutants 96.7%, control 100%
+
+The worst setup and hold path of each mode are in ``signoff_paths.txt``,
+written by ``scripts/signoff_excerpts.py`` from RC5's timing folder. The
+routed picture is ``doc/images/dieppe_routed.png``, scaled from the finish
+stage's ``6_final.png`` of RC5.
+
+The record and the release
+--------------------------
+
+Two more sign-off runs read RC5's database from other clones whose
+``build/`` pointed at RC5's build folder. The first, with ``--record``, at
+``b48d68d``, wrote RC5's figures to ``runs/signoff.csv`` (commit
+``39f7a3c``)::
+
+  SIGNOFF PASS dieppe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The second, with ``--release``, at ``39f7a3c``, compared the figures with
+that record and applied the release bars::
+
+  SIGNOFF PASS dieppe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.1 is therefore commit ``b48d68d``, whose database RC5 built and
+signed off.
+
+Own scripts and hand-off in RC5: every own script passed (scan shift,
+utilization, SLVT share, hold buffers, chain balance, clock-path slew,
+shift IR, test-pin arrival). Shift-mode IR with random fill (own script,
+SS extraction): VDD 7.667 mV (1.22%), VSS 7.973 mV (1.27%) at 1.25 times
+the functional power, limit 18.9 mV. The hand-off read-back found 0
+misses, ``manifest.tsv`` lists 18 files and names commit ``b48d68dc06e5``
+and run RC5, and ``make signoff`` ended with ``make: signoff passed``.
+The func-mode Liberty model sessions, without input drivers, read setup
++7.2, +110.2 and +141.7 ps and hold -1.0, +5.1 and -2.8 ps at SS, TT and
+FF; sign-off, with the drivers, passes hold at every corner, and a parent
+that times the model must add its own drivers (``doc/integration.rst``).
+
+Not judged, or judged in part
+-----------------------------
+
+- DRC judged sign-off's sample of the die's windows, and LVS traced metal
+  and vias to the cells' pins without device extraction.
+- Timing through the SRAM macros rests on their typical-only views with a
+  10% derate, so those paths are estimates (sign-off's note on the slack
+  check says so).
+- Sign-off lists two crossing entries as given with a reason and not
+  verified (``other/rst_n``, ``static/test_mode``).
+- The ECO's shift and capture runs time the fast corner alone; hold in
+  those modes at SS and TT rests on sign-off (+21.2 and +13.1 ps).
+- The flow's repair stages load both corners, so their port budgets count
+  from other reference registers than sign-off's one-corner views
+  (``closure_rc4.rst``); the scan inputs carry a 25 ps margin for it.
+- The smallest margins are 2.0 ps of hold in shift and capture at FF and
+  2.2 ps in func at FF, and 7.2 ps of setup in func at SS.
+
 Release candidate run RC3
 =========================
 

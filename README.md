@@ -12,49 +12,48 @@ macros, about 51,000 cells and staggered-shift scan in 16 chains.
 
 ![Routed layout](doc/images/dieppe_routed.png)
 
-The picture shows the routed block of run RC3 (`make signoff` from a
+The picture shows the routed block of run RC5 (`make signoff` from a
 clean clone, see below): the eight window macros along the north edge in
 facing pairs, the two stripe macros at the east end with a gap of 8 rows
 between them, and the seed and vector macros on the south side.
 
-**The design is not signed off.** The latest release candidate, run RC3,
-rebuilt every stage from an empty build folder and ran the whole `signoff`
-run, every own script and the hand-off views (records in
-`runs/closure_rc2.rst` and `runs/release.rst`). Its clone began at commit
-`a241adc` and was fast-forwarded to `962ed47`, which changes only the ECO
-stage's script, before that stage ran. One class stays open: func hold
-misses by 1.0 ps at SS and 1.4 ps at FF on two endpoints, from `scan_in[6]`
-to the first register of chain 6. Every other check passes in RC3: setup in
-every mode and corner, port-register skew, clock slew, crossings,
-electrical, routing, DRC, LVS, IR and power, and every own script. The
-record check compared RC3 with RC1's record. A `--record` run then wrote
-RC3's figures to `runs/signoff.csv` (SIGNOFF OPEN, 27 passed, slack open),
-and the `--release` run ended in SIGNOFF FAIL with 28 checks passed and
-slack failed (`runs/release.rst`). What is open, with its figure and
-cause, is listed in `signoff/pending`.
+**The design is signed off in run RC5.** Run RC5 rebuilt every stage of
+commit `b48d68d` from an empty build folder, from synthesis to GDS with the
+ECO runs for func, shift and capture, and ran the whole `signoff` run,
+every own script and the hand-off views (records in `runs/closure_rc4.rst`
+and `runs/release.rst`). Sign-off ended in
+`SIGNOFF PASS dieppe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
+Every own script passed, the hand-off read-back found 0 misses, and
+`make signoff` ended with `make: signoff passed`. A `--record` run wrote
+RC5's figures to `runs/signoff.csv` (SIGNOFF PASS, 28 passed), and the
+`--release` run, which applies the release bars and compares with that
+record, ended in SIGNOFF PASS with 29 checks passed. `signoff/pending` is
+empty. What sign-off leaves unjudged (DRC on a sample of windows, LVS
+without device extraction, SRAM timing from typical views with a 10%
+derate) is listed in `runs/release.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| block interval, four channels, 16 lanes | at most 112 cycles | 108 cycles | RC3 (bench `workload`) |
-| cells (planned 50,000, ceiling 100,000) | at most 100,000 | 51,499 after synthesis; 57,671 placed in the final database | RC3 |
-| setup at SS, 0.63 V, 100 C, all modes | no negative slack | func +12.5 ps, shift and capture +446.4 ps | RC3 |
-| hold at SS, TT and FF, all modes | no negative slack | func -1.0 ps at SS and -1.4 ps at FF (missed: `scan_in[6]` to chain 6's first register, 2 endpoints), +1.0 ps at TT; shift and capture +1.7 ps at FF | RC3 |
-| static IR, each rail, 1.25 times peak | 3% (18.9 mV) | functional 8.02 mV (1.27%) at the workload's 58.86 mW, against 2.4%; shift mode in `runs/release.rst` | RC3 |
-| SLVT share of cells | at most 32% | 11.20% | own script, RC3 |
-| hold buffer area | under 10% of cell area | 4.21% (4,474 buffers) | own script, RC3 |
-| utilization | 52% within one point | 52.52% | RC3 |
-| outline | die 42,500 to 43,350 um2 at 1.6:1 | core 256.77 x 160.38 um (1.601:1), die 261.09 x 164.70 um, 42,984 um2 | RC3 |
-| scan chains | 16, four per phase, within 5% | 16 chains of 431 to 432 flops (0.23%); each shifts 432 bits on its own phase in the final netlist | own scripts, RC3 |
-| port budgets (win, seed, luma, vec, reg) | 40, 45, 50, 65, 40% outside | met in every mode but the hold path above | RC3 |
-| port-register skew | within 5% of the period (47.2 ps) | 36.4 ps at SS, 24.5 ps at TT, 18.6 ps at FF | RC3 |
-| memory BIST | expected signature | bench `bist` passes on the final netlist | RC3 (gatesim) |
-| clock-pin slew | 60 ps at the typical corner | 43.8 ps | RC3 |
-| clock-path slew, every tree pin | 60 ps at every corner (mode constraints) | 59.2 ps at SS, the worst corner | own script, RC3 |
-| routing, DRC, LVS | clean | 0 routing violations; DRC and LVS pass | RC3 |
+| block interval, four channels, 16 lanes | at most 112 cycles | 108 cycles | RC5 (bench `workload`) |
+| cells (planned 50,000, ceiling 100,000) | at most 100,000 | 51,499 after synthesis; 57,698 placed in the final database | RC5 |
+| setup at SS, 0.63 V, 100 C, all modes | no negative slack | func +7.2 ps, shift and capture +444.7 ps | RC5 |
+| hold at SS, TT and FF, all modes | no negative slack | func +5.2, +10.3 and +2.2 ps; shift and capture +21.2, +13.1 and +2.0 ps | RC5 |
+| static IR, each rail, 1.25 times peak | 3% (18.9 mV) | functional VSS 8.01 mV (1.27%), VDD 7.78 mV (1.24%) at the workload's 58.85 mW, against 2.4%; shift mode with random fill VDD 7.667 mV (1.22%), VSS 7.973 mV (1.27%) (own script) | RC5 |
+| SLVT share of cells | at most 32% | 11.19% | own script, RC5 |
+| hold buffer area | under 10% of cell area | 4.24% (4,501 buffers) | own script, RC5 |
+| utilization | 52% within one point | 52.52% | RC5 |
+| outline | die 42,500 to 43,350 um2 at 1.6:1 | core 256.66 x 160.38 um (1.600:1), die 260.98 x 164.70 um, 42,984 um2 | RC5 (sign-off report) |
+| scan chains | 16, four per phase, within 5% | 16 chains of 431 to 432 flops (0.23%); each shifts 432 bits on its own phase in the final netlist | own scripts, RC5 |
+| port budgets (win, seed, luma, vec, reg) | 40, 45, 50, 65, 40% outside | met in every mode and corner | RC5 |
+| port-register skew | within 5% of the period (47.2 ps) | 35.8 ps at SS, 24.0 ps at TT, 18.3 ps at FF | RC5 |
+| memory BIST | expected signature | bench `bist` passes on the final netlist | RC5 (gatesim) |
+| clock-pin slew | 60 ps at the typical corner | 43.9 ps | RC5 |
+| clock-path slew, every tree pin | 60 ps at every corner (mode constraints) | 58.8 ps at SS, the worst corner | own script, RC5 |
+| routing, DRC, LVS | clean | 0 routing violations; DRC and LVS pass | RC5 |
 
-**Release 1.0** is commit `4b5baaf` (run RC1, `runs/release.rst`), the
-last release; RC3 is a release candidate, not a release, since it is not
-a clean run of one commit and the block is not signed off.
+**Release 1.1** is commit `b48d68d`, built and signed off in run RC5; its
+figures are recorded at commit `39f7a3c` (`runs/release.rst`). Release
+1.0 was commit `4b5baaf` (run RC1), which was not signed off.
 
 **RTL freeze:** the RTL is frozen at commit `2caee2d` (see the
 specification's section on the RTL freeze, which gives the changes after
@@ -82,10 +81,11 @@ mutants, and in its early mode on the placed database. Coverage is part of
 it from RTL freeze on.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, with the
-threshold-voltage ECO on the routed database, runs the full sign-off and
-the project's own checks, writes the hand-off views, and fails at the end
-if any of them failed. Run RC1 took 97 minutes on 8 threads from an
-empty build folder. Sign-off compares its figures with `runs/signoff.csv`,
+threshold-voltage ECO on the routed database (one run each for func, shift
+and capture), runs the full sign-off and the project's own checks, writes the hand-off views, and fails at the end
+if any of them failed. Run RC5 took 100 minutes to its sign-off verdict,
+and 130 minutes with the own scripts and the hand-off, on 8 threads from
+an empty build folder. Sign-off compares its figures with `runs/signoff.csv`,
 which `signoff run signoff/dieppe.toml --record` writes, so a run whose
 figures moved by more than 2% fails the record check until they are
 recorded.
