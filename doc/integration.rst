@@ -3,47 +3,24 @@ Dieppe-MCDI integration notes
 
 The transcoder carries four refiners. Each one is a hard block named
 ``dieppe``, placed four times on the chip and delivered as the views that
-``make handoff`` writes into ``build/handoff/``. This page tells you how to
-place the block, feed it, clock it, test it and read its figures.
+``make handoff`` writes into ``build/handoff/``.
 
-A later release candidate, run RC3 (``runs/release.rst``), rebuilt the
-block after three changes: ``test_mode`` reaches the root multiplexers and
-reset bypasses through a kept buffer, the clock-tree step brings late port
-registers forward and repeats distant leaf pins, and the ECO stage mends
-slews near their limit. In RC3 the port registers stand within 36.4 ps of
-the mean at SS, the clock-path slew is within 60 ps at every corner, the
-crossings check passes, and func hold misses by 1.4 ps at FF on two paths
-from ``scan_in[6]``. The figures on this page were not re-read from RC3,
-except where a section names it.
+Every figure below comes from run RC5, the release-candidate build. RC5 is
+a clean ``make signoff RUN=RC5 NUM_CORES=8`` of commit ``b48d68d`` with
+sign-off 1.6d, and the hand-off views were built in the same run from its
+own final database, as ``manifest.tsv`` records. The run ended with these
+lines:
 
-Every figure below comes from run RC1, the release-candidate build. RC1 is
-a clean ``make signoff RUN=RC1`` of commit ``4b5baaf`` with sign-off 1.6d,
-and the hand-off views were built in the same run from its own final
-database, as ``manifest.tsv`` records. RC1 ends in SIGNOFF FAIL, so the
-block is not signed off. These items are open:
+::
 
-* Func hold at FF misses by up to 4.8 ps on six paths from input ports to
-  their first register (see the hand-off views below).
-* The port registers of ``clk`` stand up to 59.5 ps after the mean clock
-  arrival at SS and 49.3 ps at TT, against a limit of 47.2 ps. Three of the
-  622 port registers are over at SS. The latest is
-  ``u_refiner.u_window_fetch.span[202]``, the last flip-flop of chain 8,
-  which drives ``scan_out[8]``.
-* The project's own clock-tree check reads up to 63.3 ps of clock-path slew
-  at SS on five clock pins of ``u_mbist.g_macro[5].read_data``, against
-  60 ps, in every mode. Sign-off's own slew check reads TT only, where its
-  worst clock pin is one of these five at 59.5 ps, and passes.
-* Sign-off's crossing check matched its static entry for ``test_mode`` to
-  no crossing, although OpenSTA times ``test_mode`` to every unit clock
-  gate.
-* The record check of that run compared RC1's figures with run F2's. A
-  later sign-off run on the same database recorded RC1's figures, and the
-  release run then passed the record and failed on the three sign-off
-  items above (``runs/release.rst``).
+  SIGNOFF PASS dieppe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  make: signoff passed
 
-Every other sign-off check that applies passed, and so did the project's
-scan shift, chain balance, utilization, SLVT share, hold-buffer area, shift
-IR and test-pin arrival checks.
+The project's own checks passed in the same run: scan shift, chain
+balance, utilization, SLVT share, hold-buffer area, clock tree, shift IR
+and test-pin arrival. The block is signed off in RC5. What these checks
+leave unchecked, and which figures are estimates, is listed under
+`Estimates and unchecked items`_.
 
 
 Hand-off views
@@ -52,8 +29,9 @@ Hand-off views
 ``make handoff`` takes the final database folder (``RESULTS``) and the
 sign-off folder of the same run (``SIGNOFF_OUT``, by default
 ``build/signoff/full``) and names the run with ``RUN``. It ends by reading
-every view back and fails on any miss. In run RC1 the read-back passed
-with 0 misses.
+every view back and fails on any miss. In run RC5 the read-back passed
+with 0 misses, and ``manifest.tsv`` lists 18 files, each with commit
+``b48d68dc06e5`` and run RC5.
 
 .. list-table::
    :header-rows: 1
@@ -82,17 +60,71 @@ with 0 misses.
 
 The SDC files name only ports and leaf pins of the flat netlist, so you
 need neither the project's Tcl procedures nor sign-off's helper to read
-them. The reference pin of each port delay is the register nearest the
-mean clock arrival, found on the extracted layout. The modes also trace
-the reset synchronizers' asynchronous clear through to their outputs,
-which is a timer setting rather than SDC: set
+them. The modes also trace the reset synchronizers' asynchronous clear
+through to their outputs, which is a timer setting rather than SDC. Set
 ``sta_preset_clear_arcs_enabled`` to 1 in OpenSTA, or your timer's
 equivalent, before you read an SDC file.
 
 Read each SPEF on the Verilog netlist with your timer's default hierarchy
 divider. On the OpenROAD database, set the divider to the SPEF's ``|``
 first, as sign-off does. The read-back reads each SPEF on the Verilog
-netlist and finds every loaded net annotated.
+netlist and finds every loaded net annotated. The three SPEF files of run
+RC5 are the same extraction, because one set of RC rules serves every
+corner.
+
+The read-back also times each mode once on the views alone (netlist, flat
+SDC and SPEF). Its figures match sign-off except for hold at TT and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup, read-back
+     - hold, read-back
+     - setup, sign-off
+     - hold, sign-off
+   * - func, SS
+     - 7.2 ps
+     - 5.2 ps
+     - 7.2 ps
+     - 5.2 ps
+   * - func, TT
+     - 103.4 ps
+     - 8.8 ps
+     - 103.4 ps
+     - 10.3 ps
+   * - func, FF
+     - 136.9 ps
+     - -0.7 ps
+     - 136.9 ps
+     - 2.2 ps
+   * - shift, SS
+     - 444.7 ps
+     - 21.2 ps
+     - 444.7 ps
+     - 21.2 ps
+   * - capture, SS
+     - 444.7 ps
+     - 21.2 ps
+     - 444.7 ps
+     - 21.2 ps
+
+Each port delay in the flat SDC files counts from one reference register,
+the one nearest the mean clock arrival at SS (for ``clk``,
+``u_refiner.u_window_fetch.g_history[1].middle[12]``). Sign-off takes the
+register nearest the mean at each corner, which at TT is
+``u_mbist.g_macro[6].misr[27]`` and at FF is
+``u_refiner.u_seeder.vector_write_data[18]``. A separate OpenSTA session
+on the RC5 views found the FF paths. There the clock reaches the sign-off
+register 2.9 ps later than the SS one on the early path, so with the flat
+func SDC hold reads -0.7 ps from ``win_tvalid`` to D of
+``u_window_load.accept_position[0]`` and -0.04 ps from ``vec_ready`` to D
+of ``u_vector_out.vec_data[18]``. With the minimum input delay of those two
+ports referred to ``u_refiner.u_seeder.vector_write_data[18]$_DFF_P_/CLK``,
+the same session read +2.2 ps and +2.9 ps, and the first is sign-off's
+figure. If you time the block at FF with ``dieppe_func.sdc``, move the
+reference pin of the ``clk`` port delays to that register, or expect these
+two paths to read up to 0.7 ps short.
 
 The Liberty models were written with no driving cell on any input. The
 model would otherwise count the driver's delay into every arc from that
@@ -101,52 +133,70 @@ hold at your level look better than it is. Time your own drivers at your
 level. Each corner was written in a session of its own, since a session
 with several corners gives the fast model the slow corner's clock latency.
 
-Sign-off (run RC1) found func hold at FF short on six paths, each from an
-input port to its first register, with a BUFx4 driver and no external
-delay on the port:
+Sign-off drives the inputs with a BUFx4 and a minimum input delay of 0.
+In run RC5 hold passes in every mode at every corner. The table gives the
+smallest margin of each, most of them on paths from input ports:
 
 .. list-table::
    :header-rows: 1
 
-   * - from the port
+   * - mode
+     - corner
+     - smallest hold slack
+     - from
      - to
-     - hold slack at FF
-   * - ``scan_in[4]``
-     - SI of ``u_refiner.u_window_fetch.span[57]``, first of chain 4
-     - -4.8 ps
-   * - ``scan_in[0]``
-     - SI of ``u_window_load.skid_data[99]``, first of chain 0
-     - -4.3 ps
-   * - ``scan_in[8]``
-     - SI of ``u_mbist.g_macro[4].misr[11]``, first of chain 8
-     - -1.9 ps
-   * - ``scan_in[10]``
-     - SI of ``u_refiner.u_window_fetch.g_vertical[0].stack[127]``, first of
-       chain 10
-     - -0.8 ps
-   * - ``win_tdata[45]``, ``win_tdata[123]``
-     - D of the window skid register
-     - -0.2 ps, -0.1 ps
+   * - func
+     - SS
+     - +5.2 ps
+     - ``scan_in[14]``
+     - SI of ``u_refiner.u_interpolator.lower[3][5]``, first of chain 14
+   * - func
+     - TT
+     - +10.3 ps
+     - ``vec_ready``
+     - D of ``u_vector_out.vec_data[18]``
+   * - func
+     - FF
+     - +2.2 ps
+     - ``win_tvalid``
+     - D of ``u_window_load.accept_position[0]``
+   * - shift and capture
+     - SS
+     - +21.2 ps
+     - ``u_refiner.u_interpolator.upper[7][5]``
+     - SI of ``u_refiner.u_window_fetch.g_history[1].middle[57]``
+   * - shift and capture
+     - TT
+     - +13.1 ps
+     - ``reg_addr[7]``
+     - D of ``u_reg_port.held_address[7]``
+   * - shift and capture
+     - FF
+     - +2.0 ps
+     - ``reg_wdata[1]``
+     - D of ``u_reg_port.held_data[1]``
 
 In func mode ``scan_en`` is 0 and every scan flip-flop takes D, so the
-four ``scan_in`` paths carry no data there. The two ``win_tdata`` paths
-do. The FF model carries each of these paths as the hold constraint of its
-port against ``clk``, so your timing with the model shows whether your
-drivers and routes cover them. The model sessions, without drivers and
-with ideal edges at the clock ports, read the worst hold on the same kind
-of path at every corner: -5.0 ps at SS from ``scan_in[14]``, -4.0 ps at TT
-from ``scan_in[8]`` and -9.9 ps at FF from ``scan_in[4]``, each to the first
-flip-flop of its chain. They read the worst setup as +12.2 ps at SS,
-+99.1 ps at TT and +125.7 ps at FF. Internal paths are not part of the
-models, and sign-off's internal figures stand.
+``scan_in`` path carries no data there. The FF model carries each input
+path as the hold constraint of its port against ``clk``, so your timing
+with the model shows whether your drivers and routes cover them. The model
+sessions read the flat func SDC without drivers and with ideal edges at the
+clock ports, so at TT and FF they also count the port delays from the SS
+reference register. In run RC5 they read the worst hold as -1.0 ps at SS
+from ``scan_in[14]`` to the first flip-flop of chain 14, +5.1 ps at TT and
+-2.8 ps at FF, both to D of ``u_seed_load.accepted_count[0]``. They read
+the worst setup as +7.2 ps at SS, +110.2 ps at TT and +141.7 ps at FF.
+Internal paths are not part of the models, and sign-off's internal figures
+stand.
 
 
 Placement on the chip
 ---------------------
 
-The outline is 261.09 x 164.70 um (43,002 um2), landscape, with the core
-(256.77 x 160.38 um) 2.16 um inside it on every side (run RC1). Every
-signal pin lies on the outline. The north edge has none.
+The outline is 260.98 x 164.70 um (42,984 um2), landscape, with the core
+(256.66 x 160.38 um) 2.16 um inside it on every side (run RC5). Every
+signal pin lies on the outline. The north edge has none. The spans below
+are pin centres in ``dieppe.lef`` of run RC5.
 
 .. list-table::
    :header-rows: 1
@@ -158,38 +208,38 @@ signal pin lies on the outline. The north edge has none.
    * - west
      - ``win_*``, ``clk``, ``rst_n``
      - M4
-     - y 50.3 to 76.2
+     - y 50.7 to 76.2
    * - west
      - ``seed_*``
-     - M4 (63 pins), M6 (5 pins)
-     - y 19.9 to 38.1, with ``seed_tuser`` at 55.2 and ``seed_tlast`` at
-       63.3 among the window pins
+     - M4 (61 pins), M6 (7 pins)
+     - y 20.5 to 41.7
    * - east
      - ``luma_*``
-     - M4 (78 pins), M6 (54 pins)
-     - y 13.8 to 36.3
+     - M4 (46 pins), M6 (86 pins)
+     - y 18.6 to 44.5
    * - east
      - ``vec_*``
      - M4
      - y 4.2 to 10.5
    * - south
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
-     - M5
-     - x 7.2 to 22.8, with ``test_mode`` at 56.0
+     - M5, M7 (``scan_out[3]``)
+     - x 4.2 to 33.2, with ``test_mode`` at 57.4
    * - south
      - ``test_clk``
-     - M5
-     - x 101.5
+     - M7
+     - x 89.3
    * - south
      - ``reg_*``
-     - M5, M7 (``reg_addr[7:4]`` and ``reg_wdata[14:0]``)
-     - x 80.8 to 109.8, with the unread ``reg_wdata[31:16]`` at 4.2 to
-       7.1
+     - M5, M7 (``reg_wdata[5:0]``, ``reg_wdata[7]``, ``reg_wdata[10]``
+       and ``reg_wdata[13]``)
+     - x 91.9 to 118.7, with the unread ``reg_wdata[31:16]`` at 4.4 to
+       11.5 among the scan pins
 
-``dieppe.lef`` of run RC1 gives each pin's exact shape. West and east pins
-are on the horizontal layers M4 and M6, and south pins on the vertical
-layers M5 and M7, so you reach each one straight from outside the block in
-its layer's preferred direction.
+``dieppe.lef`` gives each pin's exact shape. West and east pins are on the
+horizontal layers M4 and M6, and south pins on the vertical layers M5 and
+M7, so you reach each one straight from outside the block in its layer's
+preferred direction.
 
 
 Keep-out and routing
@@ -238,22 +288,22 @@ the chip must be shared between your level and the block.
      - worst VSS drop at 1.25 x
      - run
    * - func (workload, four channels)
-     - 58.78 mW, of which 41.73 mW in the 13 macros
-     - 9.61 mV (1.53%) at a clock buffer of window macro 2, (67.9, 162.3)
+     - 58.85 mW, of which 41.70 mW in the 13 macros
+     - 9.73 mV (1.54%) at a clock buffer of window macro 2, (67.9, 162.3)
        um
-     - 10.03 mV (1.59%) at a clock buffer of window macro 0, (20.5,
+     - 10.01 mV (1.59%) at a clock buffer of window macro 0, (20.5,
        162.0) um
-     - RC1
+     - RC5
    * - shift, random fill on all 16 chains
-     - 46.96 mW, of which 41.50 mW in the 13 macros
-     - 7.70 mV (1.22%) at stripe macro 8, (250.6, 141.5) um
-     - 7.97 mV (1.26%) at window macro 0, (10.5, 120.2) um
-     - RC1
+     - 46.97 mW, of which 41.50 mW in the 13 macros
+     - 7.67 mV (1.22%) at stripe macro 8, (250.4, 141.5) um
+     - 7.97 mV (1.27%) at window macro 0, (10.5, 120.2) um
+     - RC5
 
 The functional drop was solved at the workload's power and scaled by 1.25.
 The shift drop was solved at the shift power and scaled to 1.25 times the
 larger of the two, which is the functional power. Both rows therefore
-stand at the same 73.47 mW, and the functional current pattern gives the
+stand at the same 73.57 mW, and the functional current pattern gives the
 larger drop on both rails. Both reports give the power, the scale, the
 worst drop of each rail with its place, and the limit.
 
@@ -289,7 +339,7 @@ Each port's delay is counted from the mean arrival of its clock at the
 block's registers, and the Liberty models carry these latencies in their
 arcs. The table gives that mean from sign-off, and the earliest and latest
 clock pin at SS from ``scripts/metrics/clock_tree.py``, both in func mode
-of run RC1. The earliest pin of ``clk`` is the clock pin of window macro 5,
+of run RC5. The earliest pin of ``clk`` is the clock pin of window macro 7,
 because the macro clock pins join the tree early by design.
 
 .. list-table::
@@ -301,15 +351,52 @@ because the macro clock pins join the tree early by design.
      - at FF
      - earliest and latest at SS
    * - ``clk``
-     - 525.8 ps
-     - 389.8 ps
-     - 312.0 ps
-     - 394.7 and 639.7 ps (6,857 clock pins)
+     - 508.8 ps
+     - 375.2 ps
+     - 299.2 ps
+     - 389.8 and 662.4 ps (6,857 clock pins)
    * - ``reg_clk``
-     - 477.1 ps
-     - 350.1 ps
-     - 275.7 ps
-     - 430.7 and 511.1 ps (68 clock pins)
+     - 482.6 ps
+     - 354.4 ps
+     - 279.4 ps
+     - 449.6 and 516.9 ps (68 clock pins)
+
+The registers that meet a port must stand close to that mean, because the
+port budgets count from it. Sign-off measured the latest of them against
+the mean in func mode of run RC5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - at SS
+     - at TT
+     - at FF
+     - limit
+     - latest port register
+   * - ``clk`` (624 port registers)
+     - 35.8 ps
+     - 24.0 ps
+     - 18.3 ps
+     - 47.2 ps
+     - ``u_vector_out.vec_data[2]`` at SS and TT,
+       ``u_refiner.u_interpolator.lower[3][5]`` at FF
+   * - ``reg_clk`` (61 port registers)
+     - 4.5 ps
+     - 4.7 ps
+     - 4.7 ps
+     - 200 ps
+     - ``u_clock_reset.u_reg_reset_sync.stage2``
+
+In shift and capture the largest figure is 53.7 ps at SS, on the two
+phase-counter registers of ``test_clk``, against a limit of 125 ps.
+
+Sign-off reads the slew at every register clock pin at TT, and in run RC5
+the worst is 43.9 ps, at ``u_mbist.g_macro[8].misr[28]``. The project's own
+clock-tree check reads every pin of the tree in every mode. Its worst
+clock-path slew is 58.8 ps at SS, 54.7 ps at TT and 53.9 ps at FF, on the
+tree of ``clk`` in func mode and of phase 2 in shift and capture. The limit
+is 60 ps.
 
 In shift mode each refiner divides ``test_clk`` into four phase clocks of
 10 ns that rise 2.5 ns apart. Count the rising edges of ``test_clk`` as
@@ -317,8 +404,8 @@ n = 0, 1, 2, ... from the first edge with ``scan_en`` at 1. Phase p passes
 edges with n mod 4 = p and clocks chains p, p + 4, p + 8 and p + 12. All
 four refiners on the chip share ``test_clk`` and ``scan_en``, so phase p of
 every refiner shifts on the same edge. The stagger spreads the shift
-current over four edges: each edge moves one phase of each refiner, 1,725
-of its 6,900 scan flip-flops (run RC1), so 6,900 on the chip instead of all
+current over four edges. Each edge moves one phase of each refiner, 1,725
+of its 6,900 scan flip-flops (run RC5), so 6,900 on the chip instead of all
 27,600 at once. The register domain shifts on phase 3. In capture mode
 every phase gate is open and every flip-flop is clocked by each
 ``test_clk`` edge.
@@ -338,20 +425,20 @@ the extracted parasitics and 5% late derate:
      - run
    * - ``scan_en``
      - SE of the 6,900 scan flip-flops
-     - 666.7 ps
-     - RC1
+     - 642.2 ps
+     - RC5
    * - ``test_mode``
      - SE of the 44 unit clock gates
-     - 452.5 ps
-     - RC1
+     - 391.0 ps
+     - RC5
    * - ``test_mode``
      - the 3 select inputs of the two root multiplexers
-     - 267.2 ps
-     - RC1
+     - 308.8 ps
+     - RC5
    * - ``scan_en`` and ``test_mode``
      - ENA of the five phase gates
-     - 430.1 ps
-     - RC1
+     - 521.4 ps
+     - RC5
 
 Your route from the tester's pins to each refiner's ``scan_en`` and
 ``test_mode`` ports must therefore stay under 9.3 ns, so that both settle
@@ -394,7 +481,7 @@ Each port's external delay is a share of the clock that times it in that
 mode, counted from the mean clock arrival at the block's registers. In
 shift and capture a port takes the phase clock of its registers, or
 ``test_clk`` where its registers lie on several phases. The table gives
-the largest delay that you may use outside the block in run RC1's flat SDC
+the largest delay that you may use outside the block in run RC5's flat SDC
 files, which hold the exact figure of each port.
 
 .. list-table::
@@ -419,8 +506,8 @@ files, which hold the exact figure of each port.
    * - ``luma_*``
      - 50%
      - 471.7 ps of ``clk``
-     - 5,000 ps of ``shift_clk1``
-     - 1,250 ps of ``capture_clk1``
+     - 1,250 ps of ``test_clk``
+     - 1,250 ps of ``capture_clk0``
    * - ``vec_*``
      - 65%
      - 613.2 ps of ``clk``
@@ -433,8 +520,8 @@ files, which hold the exact figure of each port.
      - 1,000 ps of ``capture_clk3``
    * - ``scan_in``, ``scan_out``
      - 40%
-     - 377.4 ps of ``clk``; ``scan_in[3]``, ``scan_in[7]``,
-       ``scan_out[3]`` and ``scan_out[15]`` 1,600 ps of ``reg_clk``
+     - 377.4 ps of ``clk``; ``scan_in[7]`` and ``scan_out[15]`` 1,600 ps
+       of ``reg_clk``
      - 4,000 ps of the chain's phase clock
      - 1,000 ps of the chain's capture clock
    * - ``test_mode``, ``scan_en``
@@ -443,11 +530,12 @@ files, which hold the exact figure of each port.
      - 1,000 ps of ``test_clk``
      - 1,000 ps of ``test_clk``
 
-The vector link leaves only 330 ps inside the block. In run RC1
-``vec_ready`` reaches the output register's D input 221 ps after its pin
-at SS, and that path meets setup by 10.2 ps, the smallest setup slack of
-the block. The motion estimator lies across the die, and your route of the
-vector link must stay within its 613 ps each way.
+The vector link leaves only 330 ps inside the block. In run RC5 the path
+from ``vec_ready`` to D of ``u_vector_out.vec_data[19]`` meets setup at SS
+by 34.1 ps. Its delay inside the block was not measured in RC5. The
+smallest setup slack of the block, 7.2 ps at SS, is on an internal path of
+``window_fetch``. The motion estimator lies across the die, and your route
+of the vector link must stay within its 613 ps each way.
 
 
 Start-up
@@ -468,7 +556,7 @@ Memory BIST
 -----------
 
 The BIST runs March C- on all 13 macros at once, at speed on ``clk`` in
-func mode, and takes about 2,560 core cycles (2.4 us) in run RC1's
+func mode, and takes about 2,560 core cycles (2.4 us) in run RC5's
 testbench.
 
 1. After a core reset and before any traffic, write 1 to ``BIST_CONTROL``
@@ -503,17 +591,18 @@ testbench.
 
 The signatures come from the reference model (``model/dieppe_model.py
 bist``). The testbench's ``bist`` run passed with them on the final netlist
-in run RC1, from each of its four seeds.
+in run RC5, from each of its four start states (``seed1``, ``seed2``,
+``seed3`` and ``ones``).
 
 
 Scan test
 ---------
 
 The block has 16 chains of SDFHx1 flip-flops, 6,900 in all, stitched by
-placement: twelve chains of 431 and four of 432 flip-flops (chains 6 to 9)
-in run RC1. Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` on phase
-c mod 4. Each flip-flop passes its inverted output to the next, so a chain
-of odd length gives the complement of what entered it.
+placement. In run RC5 twelve chains hold 431 flip-flops and four hold 432
+(chains 7, 8, 9 and 14). Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` on
+phase c mod 4. Each flip-flop passes its inverted output to the next, so a
+chain of odd length gives the complement of what entered it.
 ``dieppe_chains.txt`` lists the phases with their ``test_clk`` edges, each
 chain's ports, length, phase and inversion, and the flip-flops of each
 chain in shift order.
@@ -541,7 +630,7 @@ To leave test, stop ``test_clk`` low, set ``scan_en`` and ``test_mode`` to
 Estimates and unchecked items
 -----------------------------
 
-These figures of run RC1 rest on models or samples, and you should treat
+These figures of run RC5 rest on models or samples, and you should treat
 them as estimates:
 
 * Paths through the 13 SRAM macros are timed on the kit's typical-only
@@ -550,9 +639,16 @@ them as estimates:
   for each 256x128, 2.5 mW for each 256x64, 1.5 mW for each smaller one),
   and the functional activity comes from a simulation without cell delays,
   so glitch power is left out.
-* DRC ran on 92 of the block's 459 windows, and 71,707 markers in 17 rules
+* Wires take the same RC at every corner, because one set of RC rules
+  serves SS, TT and FF.
+* DRC ran on 92 of the block's 459 windows, and 72,762 markers in 18 rules
   that stock blocks break too were not judged.
 * ASAP7 has no LVS deck. LVS traced the GDS's metal and vias to the cells'
   pins and extracted no device.
+* Sign-off's crossing check accepted the crossings of ``rst_n`` and the
+  static crossings of ``test_mode`` by their written reasons without
+  verifying them, and did not search shift mode. Equivalence was proven
+  with ``scan_en`` at 0 only, and the chains are covered by the scan shift
+  simulation on the final netlist.
 * The Liberty models are in func mode only. Shift and capture timing at
   your level must use the netlist, the SPEF and the mode's SDC.
