@@ -128,6 +128,19 @@ Not judged, or judged in part
   (``closure_rc4.rst``); the scan inputs carry a 25 ps margin for it.
 - The smallest margins are 2.0 ps of hold in shift and capture at FF and
   2.2 ps in func at FF, and 7.2 ps of setup in func at SS.
+- The hand-off's flat SDC files count every corner's port delays from the
+  reference register that sign-off takes at SS, where sign-off takes one
+  for each corner. Timed at FF with those files on RC5's views (an OpenSTA
+  session on 2 threads), func hold read -0.7 ps from ``win_tvalid`` and
+  -0.04 ps from ``vec_ready``; referred to sign-off's FF register, the
+  same paths read +2.2 and +2.9 ps. ``doc/integration.rst`` tells the
+  user how to move the reference; the hand-off script still writes one
+  reference for every corner, and its read-back does not set on-chip
+  variation as sign-off does.
+- The three SPEF files of the hand-off are equal, since sign-off extracts
+  one set of wire parasitics for every corner.
+- ``dieppe_ir_func.rpt`` gives the drop "at the workload power of
+  58.90 mW" beside a workload total of 58.852 mW in the same report.
 
 Release candidate run RC3
 =========================
