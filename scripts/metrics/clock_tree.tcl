@@ -3,6 +3,7 @@
 set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set corner $::env(CLOCK_TREE_CORNER)
 set mode $::env(CLOCK_TREE_MODE)
+set spef $::env(CLOCK_TREE_SPEF)
 puts "clock_tree: $mode mode, $corner corner"
 
 # Read the corner's cells and the macros
@@ -18,45 +19,90 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_128x64} {
   read_liberty $kit/$macro.lib
 }
 
-# Read the layout, its parasitics and the mode
+# Read the layout and its parasitics
 read_db $::env(CLOCK_TREE_ODB)
 puts "clock_tree: read [llength [[ord::get_db_block] getInsts]] instances"
-read_spef $::env(CLOCK_TREE_SPEF)
-puts "clock_tree: read the parasitics"
+if {$spef ne ""} {
+  read_spef $spef
+  puts "clock_tree: read the parasitics"
+} else {
+  # Estimate clock wires on M5, as the tree stage of the flow does, and the
+  # rest with the platform's figures.
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# Read the mode
+source /opt/signoff/sdc.tcl
 read_sdc $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
+if {$spef eq ""} {
+  estimate_parasitics -placement
+  puts "clock_tree: estimated the parasitics from placement"
+}
 puts "clock_tree: read the constraints, [llength [all_clocks]] clocks"
 
-# Report insertion delay and skew per clock
-# A clock's sinks are the register clock pins that it reaches as timed,
-# since all_registers -clock ignores case analysis. The rising edge at
-# every sink counts from the clock's source port, so a generated clock's
-# latency includes the path to its gate.
+# Measure the clock arrival at every register and macro clock pin
+# The arrival is sign-off's own measure for its port-register window: the
+# active edge's latency from the clock's source port, midway between the
+# early and the late path, so the 5% derates do not widen the spread. A
+# generated clock's latency includes the path to its gate. Clock gates are
+# no sinks and are left out.
+set arrivals [::clock_arrival::latencies]
+set macros [::clock_arrival::macros]
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set sinks 0
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {$name in [lmap reaching [get_property $pin clocks] {get_name $reaching}]} {
-      incr sinks
-    }
-  }
-  if {$sinks == 0} {
-    puts "CLOCK $name sinks 0"
+  if {![dict exists $arrivals $name]} {
+    puts "CLOCK $name flops 0 srams 0"
     continue
   }
-  sta::redirect_string_begin
-  report_clock_latency -clocks $clock -digits 2
-  set text [sta::redirect_string_end]
-  set rise [lindex [split [string map {"fall -> fall" \x01} $text] \x01] 0]
-  set pins [regexp -all -inline -line {network latency (\S+)$} $rise]
-  if {[llength $pins] != 4
-      || ![regexp -line {^\s*([-0-9.]+)\s+([-0-9.]+) latency$} $rise -> earliest latest]
-      || ![regexp -line {^\s*([-0-9.]+) skew$} $rise -> skew]} {
-    error "clock_tree: cannot read the latency report of $name:\n$text"
+  set flops {}
+  set srams 0
+  dict for {pin corners} [dict get $arrivals $name] {
+    set value [format %.2f [expr {1e12 * [lindex [dict values $corners] 0]}]]
+    if {[[[$pin instance] cell] name] in $macros} {
+      puts "ARRIVAL $name sram [get_full_name $pin] $value"
+      incr srams
+    } else {
+      puts "ARRIVAL $name flop [get_full_name $pin] $value"
+      lappend flops [list $value $pin]
+    }
   }
-  set first_pin [lindex $pins 1]
-  set last_pin [lindex $pins 3]
-  puts "CLOCK $name sinks $sinks earliest $earliest latest $latest skew $skew first $first_pin last $last_pin"
+  puts "CLOCK $name flops [llength $flops] srams $srams"
+
+  # Trace the tree above the earliest and the latest flops
+  set flops [lsort -real -index 0 $flops]
+  set count [expr {min(10, [llength $flops])}]
+  foreach {side picked} [list early [lrange $flops 0 $count-1] late [lreverse [lrange $flops end-[expr {$count - 1}] end]]] {
+    set rank 0
+    foreach entry $picked {
+      lassign $entry value pin
+      incr rank
+      set vertex [lindex [$pin vertices] 0]
+      set cells {}
+      set paths [$vertex path_iterator [::clock_arrival::active_edge $vertex] max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ \S+ \S+ (\S+) } [$path tag] -> reaching] && $reaching eq $name} {
+          foreach step [lreverse [$path pins]] {
+            if {![$step is_top_level_port] && [$step instance] ne [$pin instance]} {
+              set cell [get_full_name [$step instance]]
+              if {[lindex $cells end] ne $cell} {
+                lappend cells $cell
+              }
+            }
+          }
+          break
+        }
+      }
+      $paths finish
+      if {![llength $cells]} {
+        error "clock_tree: no clock path of $name to [get_full_name $pin]"
+      }
+      set net [get_full_name [get_nets -of_objects $pin]]
+      puts "EXTREME $name $side $rank [get_full_name $pin] $value $net [join $cells { }]"
+    }
+  }
 }
 
 # Find clock-path slew limits in the constraints as read
