@@ -27,6 +27,47 @@ JUDGED = {
 # RC5's 6_final.odb with sign-off's parasitics. A later tree must not be
 # later at any of them.
 RC5_INSERTION = {
+    ("clk", "func", "slow"): (508.8, 622.9),
+    ("clk", "func", "typical"): (375.2, 462.9),
+    ("clk", "func", "fast"): (299.2, 371.0),
+    ("reg_clk", "func", "slow"): (482.6, 487.1),
+    ("reg_clk", "func", "typical"): (354.4, 359.1),
+    ("reg_clk", "func", "fast"): (279.4, 284.2),
+    ("test_clk", "func", "slow"): (698.5, 698.6),
+    ("test_clk", "func", "typical"): (519.9, 519.9),
+    ("test_clk", "func", "fast"): (419.5, 419.6),
+
+    ("shift_clk0", "shift", "slow"): (600.7, 710.7),
+    ("shift_clk0", "shift", "typical"): (441.9, 526.2),
+    ("shift_clk0", "shift", "fast"): (351.9, 421.1),
+    ("shift_clk1", "shift", "slow"): (602.6, 642.5),
+    ("shift_clk1", "shift", "typical"): (442.3, 473.2),
+    ("shift_clk1", "shift", "fast"): (351.6, 377.4),
+    ("shift_clk2", "shift", "slow"): (596.6, 667.7),
+    ("shift_clk2", "shift", "typical"): (438.0, 491.3),
+    ("shift_clk2", "shift", "fast"): (348.4, 391.0),
+    ("shift_clk3", "shift", "slow"): (587.2, 628.3),
+    ("shift_clk3", "shift", "typical"): (432.8, 467.9),
+    ("shift_clk3", "shift", "fast"): (345.6, 377.3),
+    ("test_clk", "shift", "slow"): (644.9, 698.6),
+    ("test_clk", "shift", "typical"): (478.4, 519.9),
+    ("test_clk", "shift", "fast"): (384.1, 419.6),
+
+    ("capture_clk0", "capture", "slow"): (600.7, 710.7),
+    ("capture_clk0", "capture", "typical"): (441.9, 526.2),
+    ("capture_clk0", "capture", "fast"): (351.9, 421.1),
+    ("capture_clk1", "capture", "slow"): (602.6, 642.5),
+    ("capture_clk1", "capture", "typical"): (442.3, 473.2),
+    ("capture_clk1", "capture", "fast"): (351.6, 377.4),
+    ("capture_clk2", "capture", "slow"): (596.6, 667.7),
+    ("capture_clk2", "capture", "typical"): (438.0, 491.3),
+    ("capture_clk2", "capture", "fast"): (348.4, 391.0),
+    ("capture_clk3", "capture", "slow"): (587.2, 628.3),
+    ("capture_clk3", "capture", "typical"): (432.8, 467.9),
+    ("capture_clk3", "capture", "fast"): (345.6, 377.3),
+    ("test_clk", "capture", "slow"): (644.9, 698.6),
+    ("test_clk", "capture", "typical"): (478.4, 519.9),
+    ("test_clk", "capture", "fast"): (384.1, 419.6),
 }
 
 parser = argparse.ArgumentParser(prog="clock_tree", description="clock figures per mode and corner, one corner a session")
