@@ -105,6 +105,10 @@ for sdc in sdcs.values():
 
 
 # Run one session of a mode at a corner
+# A session on the routed block takes about 45 s.
+SESSION_TIMEOUT = 900
+
+
 def session(mode, corner):
     log = out / f"{mode}.{corner}.log"
     print(f"clock_tree: timing {mode} at the {corner} corner, log in {log}", flush=True)
@@ -118,7 +122,11 @@ def session(mode, corner):
         "CLOCK_TREE_OUT": str(out.resolve()),
     }
     command = ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", str(ROOT / "scripts/metrics/clock_tree.tcl")]
-    result = subprocess.run(command, env=environment, cwd=ROOT, capture_output=True, text=True)
+    try:
+        result = subprocess.run(command, env=environment, cwd=ROOT, capture_output=True, text=True, timeout=SESSION_TIMEOUT)
+    except subprocess.TimeoutExpired:
+        print(f"clock_tree: {mode} {corner} session timed out after {SESSION_TIMEOUT} s", flush=True)
+        return None
     log.write_text(result.stdout + result.stderr)
     lines = [line.split() for line in result.stdout.splitlines() if line.strip()]
     finished = result.returncode == 0 and ["DONE"] in lines

@@ -59,6 +59,9 @@ foreach clock [all_clocks] {
   set flops {}
   set srams 0
   dict for {pin corners} [dict get $arrivals $name] {
+    if {[dict size $corners] != 1} {
+      error "clock_tree: [get_full_name $pin] has arrivals at [dict size $corners] corners, not 1"
+    }
     set value [format %.2f [expr {1e12 * [lindex [dict values $corners] 0]}]]
     if {[[[$pin instance] cell] name] in $macros} {
       puts "ARRIVAL $name sram [get_full_name $pin] $value"
