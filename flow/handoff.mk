@@ -53,16 +53,29 @@ handoff: $(HANDOFF_OUT)/work/shift_ir/shift_ir.rpt
 	mkdir -p $(HANDOFF_OUT)/sdc $(HANDOFF_OUT)/lib $(HANDOFF_OUT)/spef $(HANDOFF_OUT)/work
 
 # Copy the layout and the parasitics that sign-off read
+# The kit has one set of RC rules, so sign-off's three extractions must be
+# the same file, and one SPEF serves every corner.
 	cp $(RESULTS)/6_final.gds $(HANDOFF_OUT)/dieppe.gds
-	for corner in SS TT FF; do cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF_OUT)/spef/dieppe_$$corner.spef; done
+	for corner in TT FF; do \
+	  cmp -s $(SIGNOFF_OUT)/parasitics/SS.spef $(SIGNOFF_OUT)/parasitics/$$corner.spef || \
+	    { echo "handoff: FAIL, sign-off's $$corner parasitics differ from its SS parasitics"; exit 1; }; \
+	done
+	@echo "handoff: sign-off's SS, TT and FF parasitics are one extraction"
+	cp $(SIGNOFF_OUT)/parasitics/SS.spef $(HANDOFF_OUT)/spef/dieppe.spef
 
 # Write the abstract and the netlists
 	$(call handoff_session,abstract.tcl,abstract)
 
-# Write each mode's constraints flat
-	$(call handoff_session,mode_sdc.tcl,sdc_func,HANDOFF_MODE=func)
-	$(call handoff_session,mode_sdc.tcl,sdc_shift,HANDOFF_MODE=shift)
-	$(call handoff_session,mode_sdc.tcl,sdc_capture,HANDOFF_MODE=capture)
+# Write each mode's constraints flat, one corner a session
+	$(call handoff_session,mode_sdc.tcl,sdc_func_SS,HANDOFF_MODE=func HANDOFF_CORNER=SS)
+	$(call handoff_session,mode_sdc.tcl,sdc_func_TT,HANDOFF_MODE=func HANDOFF_CORNER=TT)
+	$(call handoff_session,mode_sdc.tcl,sdc_func_FF,HANDOFF_MODE=func HANDOFF_CORNER=FF)
+	$(call handoff_session,mode_sdc.tcl,sdc_shift_SS,HANDOFF_MODE=shift HANDOFF_CORNER=SS)
+	$(call handoff_session,mode_sdc.tcl,sdc_shift_TT,HANDOFF_MODE=shift HANDOFF_CORNER=TT)
+	$(call handoff_session,mode_sdc.tcl,sdc_shift_FF,HANDOFF_MODE=shift HANDOFF_CORNER=FF)
+	$(call handoff_session,mode_sdc.tcl,sdc_capture_SS,HANDOFF_MODE=capture HANDOFF_CORNER=SS)
+	$(call handoff_session,mode_sdc.tcl,sdc_capture_TT,HANDOFF_MODE=capture HANDOFF_CORNER=TT)
+	$(call handoff_session,mode_sdc.tcl,sdc_capture_FF,HANDOFF_MODE=capture HANDOFF_CORNER=FF)
 
 # Write the timing models, one corner a session
 	$(call handoff_session,timing_model.tcl,lib_SS,HANDOFF_CORNER=SS)

@@ -11,7 +11,9 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-SESSIONS = [("func", "SS"), ("shift", "SS"), ("capture", "SS"), ("func", "TT"), ("func", "FF")]
+MODES = ("func", "shift", "capture")
+CORNERS = ("SS", "TT", "FF")
+TOLERANCE_NS = 0.001
 
 # The kit's own Liberty has output pins with timing groups, and taps, fill
 # and decap have no Liberty cell
@@ -22,7 +24,16 @@ parser.add_argument("out", help="hand-off folder")
 parser.add_argument("--signoff", required=True, help="sign-off folder whose report.json names the database that it read")
 parser.add_argument("--database", required=True, help="final database that the views were written from")
 parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--session", action="append", metavar="MODE_CORNER",
+                    help="time only these modes and corners, such as func_FF (default: every one)")
 args = parser.parse_args()
+sessions = [(mode, corner) for mode in MODES for corner in CORNERS]
+if args.session:
+    unknown = set(args.session) - {f"{mode}_{corner}" for mode, corner in sessions}
+    if unknown:
+        parser.error(f"no such mode and corner: {', '.join(sorted(unknown))}")
+    sessions = [(mode, corner) for mode, corner in sessions if f"{mode}_{corner}" in args.session]
+signoff = Path(args.signoff)
 out = Path(args.out).resolve()
 work = out / "work"
 log_lines = []
@@ -75,14 +86,42 @@ def session(name, environment):
                 say(f"  note: {line.strip()}")
     if result.returncode != 0 or "DONE" not in text.splitlines():
         miss(f"session {name} did not finish (exit {result.returncode}); see {log}")
+    return text
+
+
+def constraint_lines(path, commands):
+    lines = set()
+    for line in path.read_text().splitlines():
+        if line.split(" ", 1)[0] in commands:
+            lines.add(line.strip())
+    return lines
+
+
+def references_in_sdc(path):
+    pairs = set()
+    for found in re.finditer(r"-clock \[get_clocks \{?([^}\]]+?)\}?\].*?-reference_pin \[get_pins \{?([^}]+?)\}?\]", path.read_text()):
+        pairs.add((found[1], found[2]))
+    return pairs
+
+
+def references_of_signoff(path):
+    pairs = set()
+    for line in path.read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "nearest" and len(fields) == 2 and "," in fields[1]:
+            pairs.add(tuple(fields[1].split(",", 1)))
+    return pairs
 
 
 # Check that sign-off read this database and GDS
 try:
-    inputs = json.loads((Path(args.signoff) / "report.json").read_text())["inputs"]
+    report = json.loads((signoff / "report.json").read_text())
+    inputs = report["inputs"]
+    figures = report["figures"]
 except (OSError, ValueError, KeyError) as error:
     inputs = {}
-    miss(f"no sign-off inputs in {args.signoff}/report.json ({error})")
+    figures = {}
+    miss(f"no sign-off inputs and figures in {signoff}/report.json ({error})")
 for label, path in (("database", args.database), ("GDS", out / "dieppe.gds")):
     stem = "6_final" + Path(path).suffix
     recorded = [digest for name, digest in inputs.items() if Path(name).name == stem]
@@ -94,9 +133,82 @@ for label, path in (("database", args.database), ("GDS", out / "dieppe.gds")):
     else:
         say(f"{label} {path} is the file that sign-off read (SHA-256 {actual[:12]})")
 
-# Read the netlist with each constraint set and parasitics
-for mode, corner in SESSIONS:
-    session(f"{mode}_{corner}", {"HANDOFF_CHECK": "netlist", "HANDOFF_MODE": mode, "HANDOFF_CORNER": corner})
+# Check that the one SPEF is the extraction of every corner
+spef = sha256(out / "spef/dieppe.spef")
+for corner in CORNERS:
+    extracted = signoff / "parasitics" / f"{corner}.spef"
+    if not extracted.is_file():
+        miss(f"sign-off has no {corner} parasitics ({extracted})")
+    elif sha256(extracted) != spef:
+        miss(f"spef/dieppe.spef differs from sign-off's {corner} parasitics {extracted}")
+    else:
+        say(f"spef/dieppe.spef is sign-off's {corner} extraction (SHA-256 {spef[:12]})")
+
+# Time the netlist with each mode's constraints at each corner
+# Every figure must come within 1 ps of sign-off's, with the same derates,
+# uncertainty and reference registers as sign-off read.
+rows = []
+for mode, corner in sessions:
+    text = session(f"{mode}_{corner}", {"HANDOFF_CHECK": "netlist", "HANDOFF_MODE": mode, "HANDOFF_CORNER": corner})
+    timed = re.search(rf"^readback: timed {mode} {corner} setup_ns (\S+) hold_ns (\S+)$", text, re.M)
+    if not timed:
+        miss(f"{mode} at {corner}: the session gave no slack")
+        continue
+    row = [mode, corner]
+    for side, measured in (("setup", float(timed[1])), ("hold", float(timed[2]))):
+        key = f"{side}_slack_{mode}_{corner}_ns"
+        if key not in figures:
+            miss(f"{mode} at {corner}: sign-off's report.json has no figure {key}")
+            row += [measured, None]
+            continue
+        reference = float(figures[key]["value"] if isinstance(figures[key], dict) else figures[key])
+        row += [measured, reference]
+        if abs(measured - reference) > TOLERANCE_NS:
+            miss(f"{mode} at {corner}: {side} {1e3 * measured:.2f} ps against sign-off's {1e3 * reference:.2f} ps, "
+                 f"{1e3 * (measured - reference):+.2f} ps")
+    rows.append(row)
+
+    # Compare derates, uncertainty and reference registers
+    record = signoff / "timing" / mode / corner
+    read = work / f"readback_{mode}_{corner}.sdc"
+    if not (record / "effective.sdc").is_file() or not (record / "sta.tsv").is_file():
+        miss(f"{mode} at {corner}: sign-off's timing record {record} is missing")
+        continue
+    if not read.is_file():
+        miss(f"{mode} at {corner}: the session wrote no {read.name}")
+        continue
+    commands = {"set_timing_derate", "set_clock_uncertainty"}
+    ours = constraint_lines(read, commands)
+    theirs = constraint_lines(record / "effective.sdc", commands)
+    if not theirs:
+        miss(f"{mode} at {corner}: sign-off's effective.sdc sets no derate or uncertainty")
+    elif ours != theirs:
+        for line in sorted(theirs - ours)[:5]:
+            miss(f"{mode} at {corner}: the hand-off SDC lacks sign-off's '{line}'")
+        for line in sorted(ours - theirs)[:5]:
+            miss(f"{mode} at {corner}: the hand-off SDC sets '{line}', which sign-off did not")
+    else:
+        say(f"{mode} at {corner}: {len(ours)} derate and uncertainty lines as sign-off's")
+    ours = references_in_sdc(out / f"sdc/dieppe_{mode}_{corner}.sdc")
+    theirs = references_of_signoff(record / "sta.tsv")
+    if not theirs:
+        miss(f"{mode} at {corner}: sign-off's sta.tsv names no reference register")
+    elif ours != theirs:
+        for clock, pin in sorted(ours - theirs):
+            miss(f"{mode} at {corner}: the port delays of {clock} count from {pin}, not from sign-off's register")
+        for clock, pin in sorted(theirs - ours):
+            miss(f"{mode} at {corner}: sign-off counts the port delays of {clock} from {pin}")
+    else:
+        say(f"{mode} at {corner}: port delays count from sign-off's {len(ours)} reference registers")
+
+# List the figures beside sign-off's
+say("mode     corner  setup ps  sign-off  diff   hold ps  sign-off  diff")
+for mode, corner, setup, setup_signoff, hold, hold_signoff in rows:
+    cells = []
+    for measured, reference in ((setup, setup_signoff), (hold, hold_signoff)):
+        cells.append(f"{1e3 * measured:8.2f}  " + ("     n/a   n/a" if reference is None else
+                     f"{1e3 * reference:8.2f}  {1e3 * (measured - reference):+5.2f}"))
+    say(f"{mode:<7}  {corner:<6}  {cells[0]}  {cells[1]}")
 
 # Read the abstract and the models against the netlist's ports
 session("views", {"HANDOFF_CHECK": "views"})

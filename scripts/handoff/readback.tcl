@@ -28,16 +28,17 @@ if { $::env(HANDOFF_CHECK) eq "netlist" } {
   close $stream
   puts "readback: netlist dieppe.v linked, [llength [get_cells *]] instances, [llength $ports] ports"
 
-  # Read the mode's constraints
-  puts "readback: reading sdc/dieppe_$mode.sdc"
+  # Read the mode's constraints at this corner
+  set sdc sdc/dieppe_${mode}_$corner.sdc
+  puts "readback: reading $sdc"
   set sta_preset_clear_arcs_enabled 1
-  read_sdc $out/sdc/dieppe_$mode.sdc
-  puts "readback: sdc/dieppe_$mode.sdc read, [llength [all_clocks]] clocks"
+  read_sdc $out/$sdc
+  puts "readback: $sdc read, [llength [all_clocks]] clocks"
 
-  # Read the corner's parasitics and count what they leave out
+  # Read the parasitics and count what they leave out
   # On a netlist read from Verilog the SPEF takes the default divider. Only
   # a database from OpenROAD needs the SPEF's own divider set first.
-  read_spef $out/spef/dieppe_$corner.spef
+  read_spef $out/spef/dieppe.spef
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set text [sta::redirect_string_end]
@@ -62,7 +63,7 @@ if { $::env(HANDOFF_CHECK) eq "netlist" } {
     } elseif { $pin ne "" } {
       set db_nets [lmap net [get_nets -quiet -of_objects $pin] {sta::sta_to_db_net $net}]
     } else {
-      puts "MISS spef/dieppe_$corner.spef: the report names $name, which the netlist lacks"
+      puts "MISS spef/dieppe.spef: the report names $name, which the netlist lacks"
       continue
     }
     set loads 0
@@ -82,18 +83,30 @@ if { $::env(HANDOFF_CHECK) eq "netlist" } {
       }
     }
     if { $loads } {
-      puts "MISS spef/dieppe_$corner.spef: $name drives a net without full parasitics"
+      puts "MISS spef/dieppe.spef: $name drives a net without full parasitics"
       incr unannotated
     } else {
       incr unloaded
     }
   }
-  puts "readback: spef/dieppe_$corner.spef annotates every loaded net but $unannotated, $unloaded unloaded drivers have no wire"
+  puts "readback: spef/dieppe.spef annotates every loaded net but $unannotated, $unloaded unloaded drivers have no wire"
 
-  # Time the mode once as a sanity check
+  # Time the mode with sign-off's analysis settings
+  # The derates and the uncertainty come from the SDC. Sign-off also times
+  # on-chip variation, recovery, removal and clock gating checks, which are
+  # settings of the timer rather than constraints.
+  set_operating_conditions -analysis_type on_chip_variation
   sta::set_recovery_removal_checks_enabled 1
   sta::set_gated_clk_checks_enabled 1
-  puts "readback: $mode at $corner, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+  set setup [expr { [sta::worst_slack_cmd max] * 1e9 }]
+  set hold [expr { [sta::worst_slack_cmd min] * 1e9 }]
+  puts "readback: timed $mode $corner setup_ns [format %.6f $setup] hold_ns [format %.6f $hold]"
+
+  # Write the constraints as the timer holds them, in ns
+  # The caller compares their derates and uncertainty with sign-off's own
+  # record of the same mode and corner, which is written in ns.
+  set_cmd_units -time ns
+  write_sdc -no_timestamp -digits 6 $out/work/readback_${mode}_$corner.sdc
 } else {
 
   # Read the abstract and the three models

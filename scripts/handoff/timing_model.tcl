@@ -10,11 +10,11 @@ set out $::env(HANDOFF_OUT)
 read_corner_libraries $corner
 read_db $::env(HANDOFF_ODB)
 
-# Read the flat func constraints without the input drivers
+# Read this corner's flat func constraints without the input drivers
 # write_timing_model adds an input's driving cell to every arc from that
 # input, the clock ports' to every clocked arc, and the parent times its
 # own drivers, so every set_driving_cell is left out of this copy.
-set source [open $out/sdc/dieppe_func.sdc]
+set source [open $out/sdc/dieppe_func_$corner.sdc]
 set model_sdc [open $out/work/func_model.$corner.sdc w]
 set dropped 0
 foreach line [split [read $source] \n] {
@@ -31,10 +31,10 @@ read_sdc $out/work/func_model.$corner.sdc
 set_operating_conditions -analysis_type on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
-puts "handoff: read the func constraints without $dropped set_driving_cell lines"
+puts "handoff: read sdc/dieppe_func_$corner.sdc without $dropped set_driving_cell lines"
 
-# Read the corner's parasitics after the constraints
-read_parasitics $::env(HANDOFF_SIGNOFF)/parasitics/$corner.spef
+# Read the parasitics after the constraints
+read_parasitics $out/spef/dieppe.spef
 
 # Report what the model is made from
 report_checks -path_delay max -group_path_count 1 -format end
