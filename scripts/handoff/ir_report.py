@@ -49,14 +49,34 @@ for item in checks["ir"]["items"]:
 if set(rails) != {"VDD", "VSS"}:
     cannot_run(f"the IR check names rails {sorted(rails)}, not VDD and VSS")
 
-# Confirm each rail against the solver's own log
+# Confirm each rail against the solver's own script and log
+# The log prints the total power to three digits only (5.89e-02 W), so the
+# power that the solver ran at is summed from the instance powers that the
+# script gave it. It must be the workload total of the power check.
 for net, rail in rails.items():
-    log = (folder / "ir" / f"{net}.log").read_text()
+    try:
+        script = (folder / "ir" / f"{net}.tcl").read_text()
+        log = (folder / "ir" / f"{net}.log").read_text()
+    except OSError as error:
+        cannot_run(f"no IR script and log for {net} ({error})")
+    watts = re.search(r"^set ::so::watts \[list (.*)\]$", script, re.M)
+    if not watts:
+        cannot_run(f"ir/{net}.tcl sets no instance powers")
+    values = re.findall(r'"((?:[^"\\]|\\.)*)"', watts[1])[1::2]
+    try:
+        rail["solved_mw"] = sum(float(value) for value in values) * 1e3
+    except ValueError as error:
+        cannot_run(f"ir/{net}.tcl has an instance power that is no number ({error})")
+    rail["instances"] = len(values)
     worst = re.search(r"Worstcase IR drop:\s*(\S+) V", log)
     total = re.search(r"Total power\s*:\s*(\S+) W", log)
     if not worst or abs(float(worst[1]) * 1e3 - rail["mv"]) > 0.01:
         cannot_run(f"ir/{net}.log does not give the {rail['mv']} mV of the report")
-    rail["solved_mw"] = float(total[1]) * 1e3 if total else float("nan")
+    if not total or f"{rail['solved_mw'] * 1e-3:.2e}" != f"{float(total[1]):.2e}":
+        cannot_run(f"ir/{net}.log does not give the {rail['solved_mw']:.3f} mW that its script set")
+    if abs(rail["solved_mw"] - power_mw) > 0.001:
+        cannot_run(f"the {net} solver ran at {rail['solved_mw']:.3f} mW, not at the workload's {power_mw:.3f} mW")
+    print(f"ir_report: {net} solved at {rail['solved_mw']:.3f} mW, the sum of {len(values)} instance powers")
 
 # Write the report
 limit_mv = LIMIT_PCT / 100 * SUPPLY_V * 1e3
@@ -75,6 +95,7 @@ lines = [
     f"  of which macros as specified   {float(figures.get('macro_power_mw', 0)):9.3f}",
     f"  of which clock network         {float(figures.get('clock_power_mw', 0)):9.3f}",
     f"  of which leakage               {float(figures.get('leakage_power_mw', 0)):9.3f}",
+    f"  solved, each rail              {power_mw:9.3f}",
     f"  IR target, {MARGIN} x workload       {target_mw:9.3f}",
     "",
     "Grid",
@@ -89,7 +110,7 @@ for net, rail in sorted(rails.items()):
     verdict = "PASS" if scaled_mv <= limit_mv else "FAIL"
     if verdict == "FAIL":
         faults.append(f"{net} drops {scaled_mv:.2f} mV")
-    lines.append(f"{net}: worst {rail['mv']:.3f} mV ({rail['pct']:.2f}%) at the workload power of {rail['solved_mw']:.2f} mW, "
+    lines.append(f"{net}: worst {rail['mv']:.3f} mV ({rail['pct']:.2f}%) at the workload power of {rail['solved_mw']:.3f} mW, "
                  f"{scaled_mv:.3f} mV ({100 * scaled_mv / 1e3 / SUPPLY_V:.2f}%) at the target power, "
                  f"limit {limit_mv:.1f} mV ({LIMIT_PCT:g}%): {verdict}")
     lines.append(f"  at {rail['instance']}, ({rail['x']:.3f}, {rail['y']:.3f}) um")
