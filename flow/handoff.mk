@@ -98,3 +98,10 @@ handoff: $(HANDOFF_OUT)/work/shift_ir/shift_ir.rpt
 	  while read -r file; do printf '%s\t%s\t%s\t%s\n' "$$file" "$$(sha256sum "$$file" | cut -d' ' -f1)" "$(HANDOFF_COMMIT)" "$(RUN)"; done; \
 	} > manifest.tsv
 	@echo "handoff: wrote $(HANDOFF_OUT), $$(($$(wc -l < $(HANDOFF_OUT)/manifest.tsv) - 1)) files in manifest.tsv"
+
+# Read-back test on a finished hand-off
+# It needs the views of make handoff and the same SIGNOFF_OUT, and times
+# func at FF three times, so it takes a few minutes.
+.PHONY: handoff-test
+handoff-test:
+	tests/handoff/run.sh $(HANDOFF_OUT) $(SIGNOFF_OUT) $(RESULTS)/6_final.odb
