@@ -99,8 +99,10 @@ def constraint_lines(path, commands):
 
 def references_in_sdc(path):
     pairs = set()
-    for found in re.finditer(r"-clock \[get_clocks \{?([^}\]]+?)\}?\].*?-reference_pin \[get_pins \{?([^}]+?)\}?\]", path.read_text()):
-        pairs.add((found[1], found[2]))
+    name = r"(?:\{([^}]*)\}|([^\s\]]+))"
+    pattern = rf"-clock \[get_clocks {name}\].*?-reference_pin \[get_pins {name}\]"
+    for found in re.finditer(pattern, path.read_text()):
+        pairs.add((found[1] or found[2], found[3] or found[4]))
     return pairs
 
 
