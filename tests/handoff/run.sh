@@ -68,9 +68,22 @@ if [ "$return_status" -ne 1 ] || ! grep -q "MISS func at FF: hold" "$work/wrong_
   faults+=("the SS constraints at FF were not caught (exit $return_status)")
 fi
 
-# Read back against a sign-off hold figure moved by 2 ps
+# Read back without the derates of on-chip variation
+make_views "$work/no_derates"
+rm "$work/no_derates/sdc/dieppe_func_FF.sdc"
+grep -v "^set_timing_derate" "$handoff/sdc/dieppe_func_FF.sdc" > "$work/no_derates/sdc/dieppe_func_FF.sdc"
+read_back no_derates "$work/no_derates" "$signoff"
+if [ "$return_status" -ne 1 ] || ! grep -q "MISS func at FF: the hand-off SDC lacks sign-off's 'set_timing_derate" "$work/no_derates.log"; then
+  faults+=("the SDC without derates was not caught (exit $return_status)")
+fi
+
+# Read back against a sign-off hold figure moved by 2 ps and a TT
+# extraction that differs from the others
 link_folder "$work/doctored_signoff" "$signoff"
-rm "$work/doctored_signoff/report.json"
+rm "$work/doctored_signoff/report.json" "$work/doctored_signoff/parasitics"
+mkdir "$work/doctored_signoff/parasitics"
+ln -s "$signoff"/parasitics/*.spef "$work/doctored_signoff/parasitics/"
+ln -sf "$signoff/report.json" "$work/doctored_signoff/parasitics/TT.spef"
 "$python" - "$signoff/report.json" "$work/doctored_signoff/report.json" <<'EOF'
 import json
 import sys
@@ -87,6 +100,9 @@ read_back doctored_figure "$work/doctored" "$work/doctored_signoff"
 if [ "$return_status" -ne 1 ] || ! grep -q "MISS func at FF: hold" "$work/doctored_figure.log"; then
   faults+=("the moved sign-off figure was not caught (exit $return_status)")
 fi
+if ! grep -q "MISS spef/dieppe.spef differs from sign-off's TT parasitics" "$work/doctored_figure.log"; then
+  faults+=("the differing TT extraction was not caught")
+fi
 
 # Give the verdict
 for fault in "${faults[@]}"; do
@@ -96,4 +112,4 @@ if [ "${#faults[@]}" -ne 0 ]; then
   echo "handoff test: FAIL, logs in $work"
   exit 1
 fi
-echo "handoff test: PASS, the read-back passes the views and fails both bad inputs"
+echo "handoff test: PASS, the read-back passes the views and fails every bad input"
