@@ -29,9 +29,14 @@ Hand-off views
 ``make handoff`` takes the final database folder (``RESULTS``) and the
 sign-off folder of the same run (``SIGNOFF_OUT``, by default
 ``build/signoff/full``) and names the run with ``RUN``. It ends by reading
-every view back and fails on any miss. In run RC5 the read-back passed
-with 0 misses, and ``manifest.tsv`` lists 18 files, each with commit
-``b48d68dc06e5`` and run RC5.
+every view back and fails on any miss. The views described here were
+written again from run RC5's final database and sign-off folder by the
+hand-off scripts of commit ``4f39027``, with::
+
+  make handoff WORK_HOME=<RC5 flow folder> SIGNOFF_OUT=<RC5 sign-off folder> RUN=RC5 HANDOFF_THREADS=4
+
+The read-back passed with 0 misses, and ``manifest.tsv`` lists 22 files,
+each with commit ``4f39027f7c65`` and run RC5.
 
 .. list-table::
    :header-rows: 1
@@ -47,10 +52,12 @@ with 0 misses, and ``manifest.tsv`` lists 18 files, each with commit
      - timing models in func mode, one corner each
    * - ``dieppe.v``, ``dieppe_logic.v``
      - final netlist with and without taps, fill and decap
-   * - ``spef/dieppe_SS.spef``, ``_TT``, ``_FF``
-     - parasitics that sign-off extracted (``*DIVIDER |``)
-   * - ``sdc/dieppe_func.sdc``, ``_shift``, ``_capture``
-     - constraints of each mode, flat, in ps and fF
+   * - ``spef/dieppe.spef``
+     - parasitics that sign-off extracted, one extraction for every corner
+       (``*DIVIDER |``)
+   * - ``sdc/dieppe_<mode>_<corner>.sdc``
+     - constraints of each mode (``func``, ``shift``, ``capture``) at each
+       corner (``SS``, ``TT``, ``FF``), flat, in ps and fF
    * - ``dieppe_chains.txt``, ``dieppe_chains.json``
      - scan chains and shift phases
    * - ``dieppe_ir_func.rpt``, ``dieppe_ir_shift.rpt``
@@ -58,80 +65,169 @@ with 0 misses, and ``manifest.tsv`` lists 18 files, each with commit
    * - ``readback.log``, ``manifest.tsv``
      - read-back messages, and every file with its SHA-256, commit and run
 
-The SDC files name only ports and leaf pins of the flat netlist, so you
-need neither the project's Tcl procedures nor sign-off's helper to read
-them. The modes also trace the reset synchronizers' asynchronous clear
-through to their outputs, which is a timer setting rather than SDC. Set
-``sta_preset_clear_arcs_enabled`` to 1 in OpenSTA, or your timer's
-equivalent, before you read an SDC file.
+Constraints
+~~~~~~~~~~~
 
-Read each SPEF on the Verilog netlist with your timer's default hierarchy
-divider. On the OpenROAD database, set the divider to the SPEF's ``|``
-first, as sign-off does. The read-back reads each SPEF on the Verilog
-netlist and finds every loaded net annotated. The three SPEF files of run
-RC5 are the same extraction, because one set of RC rules serves every
-corner.
-
-The read-back also times each mode once on the views alone (netlist, flat
-SDC and SPEF). Its figures match sign-off except for hold at TT and FF:
+Time each corner with its own SDC file and that corner's cells only. Each
+port delay counts from the clock pin of the register nearest the mean
+clock arrival at the corner, as in sign-off, and that register moves from
+corner to corner. The header of each file names its registers. For ``clk``
+in func mode they are:
 
 .. list-table::
    :header-rows: 1
 
-   * - mode and corner
+   * - corner
+     - reference register of the ``clk`` port delays
+   * - SS
+     - ``u_refiner.u_window_fetch.g_history[1].middle[12]``
+   * - TT
+     - ``u_mbist.g_macro[6].misr[27]``
+   * - FF
+     - ``u_refiner.u_seeder.vector_write_data[18]``
+
+Each file is written in an OpenROAD session with only its corner loaded,
+because with several corners loaded the helper picks one register for all
+of them. A file
+used at the wrong corner shifts every port path by the difference of the
+two registers' clock arrival. At FF the SS file reads func hold 2.9 ps
+short, -0.7 ps from ``win_tvalid`` against sign-off's +2.2 ps (run RC5).
+
+The SDC files name only ports and leaf pins of the flat netlist, so you
+need neither the project's Tcl procedures nor sign-off's helper to read
+them. They set the clock uncertainty (30 ps setup, 8 ps hold) and the
+derates of on-chip variation (5% early and late on cells and nets, 10% on
+the SRAM macros). Time them with on-chip variation, which is a timer
+setting rather than SDC (``set_operating_conditions -analysis_type
+on_chip_variation`` in OpenSTA). The modes also trace the reset
+synchronizers' asynchronous clear through to their outputs, so set
+``sta_preset_clear_arcs_enabled`` to 1 in OpenSTA, or your timer's
+equivalent, before you read an SDC file.
+
+Parasitics
+~~~~~~~~~~
+
+``spef/dieppe.spef`` is the one extraction for every corner. The kit has
+one set of RC rules, so sign-off's SS, TT and FF extractions are the same
+file, and ``make handoff`` fails if they differ. Read it with the cells of
+the corner that you time. On the Verilog netlist, read it with your
+timer's default hierarchy divider. On the OpenROAD database, set the
+divider to the SPEF's ``|`` first, as sign-off does.
+
+Read-back
+~~~~~~~~~
+
+The read-back reads the SPEF on the Verilog netlist and finds every loaded
+net annotated. It then times the views alone (netlist, SPEF and flat SDC)
+in every mode at every corner, as sign-off does: on-chip variation,
+propagated clocks, and recovery, removal and clock-gating checks. It
+checks that each file holds the derates, uncertainty and reference
+registers that sign-off read for that mode and corner, and fails where
+its worst setup or hold differs from sign-off's figure by more than 1 ps.
+In run RC5 every figure equals sign-off's to the 0.001 ps that sign-off
+records:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
      - setup, read-back
      - hold, read-back
      - setup, sign-off
      - hold, sign-off
-   * - func, SS
-     - 7.2 ps
-     - 5.2 ps
-     - 7.2 ps
-     - 5.2 ps
-   * - func, TT
-     - 103.4 ps
-     - 8.8 ps
-     - 103.4 ps
-     - 10.3 ps
-   * - func, FF
-     - 136.9 ps
-     - -0.7 ps
-     - 136.9 ps
-     - 2.2 ps
-   * - shift, SS
-     - 444.7 ps
-     - 21.2 ps
-     - 444.7 ps
-     - 21.2 ps
-   * - capture, SS
-     - 444.7 ps
-     - 21.2 ps
-     - 444.7 ps
-     - 21.2 ps
+   * - func
+     - SS
+     - 7.19 ps
+     - 5.18 ps
+     - 7.19 ps
+     - 5.18 ps
+   * - func
+     - TT
+     - 103.41 ps
+     - 10.33 ps
+     - 103.41 ps
+     - 10.33 ps
+   * - func
+     - FF
+     - 136.90 ps
+     - 2.19 ps
+     - 136.90 ps
+     - 2.19 ps
+   * - shift
+     - SS
+     - 444.69 ps
+     - 21.19 ps
+     - 444.69 ps
+     - 21.19 ps
+   * - shift
+     - TT
+     - 722.57 ps
+     - 13.08 ps
+     - 722.57 ps
+     - 13.08 ps
+   * - shift
+     - FF
+     - 873.77 ps
+     - 2.03 ps
+     - 873.77 ps
+     - 2.03 ps
+   * - capture
+     - SS
+     - 444.69 ps
+     - 21.19 ps
+     - 444.69 ps
+     - 21.19 ps
+   * - capture
+     - TT
+     - 671.06 ps
+     - 13.08 ps
+     - 671.06 ps
+     - 13.08 ps
+   * - capture
+     - FF
+     - 701.20 ps
+     - 2.03 ps
+     - 701.20 ps
+     - 2.03 ps
 
-Each port delay in the flat SDC files counts from one reference register,
-the one nearest the mean clock arrival at SS (for ``clk``,
-``u_refiner.u_window_fetch.g_history[1].middle[12]``). Sign-off takes the
-register nearest the mean at each corner, which at TT is
-``u_mbist.g_macro[6].misr[27]`` and at FF is
-``u_refiner.u_seeder.vector_write_data[18]``. A separate OpenSTA session
-on the RC5 views found the FF paths. There the clock reaches the sign-off
-register 2.9 ps later than the SS one on the early path, so with the flat
-func SDC hold reads -0.7 ps from ``win_tvalid`` to D of
-``u_window_load.accept_position[0]`` and -0.04 ps from ``vec_ready`` to D
-of ``u_vector_out.vec_data[18]``. With the minimum input delay of those two
-ports referred to ``u_refiner.u_seeder.vector_write_data[18]$_DFF_P_/CLK``,
-the same session read +2.2 ps and +2.9 ps, and the first is sign-off's
-figure. If you time the block at FF with ``dieppe_func.sdc``, move the
-reference pin of the ``clk`` port delays to that register, or expect these
-two paths to read up to 0.7 ps short.
+``make handoff-test`` shows that the read-back catches bad views. On a
+finished hand-off, with the same ``SIGNOFF_OUT``, it reads func at FF back
+four times: as written, with the SS file in place of the FF one, with the
+derates taken out of the FF file, and against a sign-off folder whose FF
+hold figure is moved by 2 ps and whose TT extraction differs. It passes
+only if the first read-back passes and each of the others fails on the
+fault that it holds. It takes about two minutes on 4 threads, and
+``make handoff`` does not run it. On the views of run RC5 it passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - read-back of func at FF
+   * - views as written
+     - setup +136.90 ps, hold +2.19 ps, PASS
+   * - SS file in place of the FF one
+     - hold -0.73 ps against +2.19 ps, and the SS reference registers of
+       ``clk`` and ``reg_clk``, FAIL
+   * - FF file without ``set_timing_derate``
+     - setup +146.11 ps and hold +16.27 ps against +136.90 and +2.19 ps,
+       and the missing derates, FAIL
+   * - FF hold figure moved to +4.19 ps, TT extraction replaced
+     - hold +2.19 ps against +4.19 ps, and ``spef/dieppe.spef`` differs
+       from the TT extraction, FAIL
+
+
+Timing models
+~~~~~~~~~~~~~
 
 The Liberty models were written with no driving cell on any input. The
 model would otherwise count the driver's delay into every arc from that
 input, and for the clock ports into every clocked arc, which would make
 hold at your level look better than it is. Time your own drivers at your
-level. Each corner was written in a session of its own, since a session
-with several corners gives the fast model the slow corner's clock latency.
+level. Each corner was written in a session of its own from that corner's
+func SDC, since a session with several corners gives the fast model the
+slow corner's clock latency.
 
 Sign-off drives the inputs with a BUFx4 and a minimum input delay of 0.
 In run RC5 hold passes in every mode at every corner. The table gives the
@@ -180,11 +276,10 @@ In func mode ``scan_en`` is 0 and every scan flip-flop takes D, so the
 ``scan_in`` path carries no data there. The FF model carries each input
 path as the hold constraint of its port against ``clk``, so your timing
 with the model shows whether your drivers and routes cover them. The model
-sessions read the flat func SDC without drivers and with ideal edges at the
-clock ports, so at TT and FF they also count the port delays from the SS
-reference register. In run RC5 they read the worst hold as -1.0 ps at SS
-from ``scan_in[14]`` to the first flip-flop of chain 14, +5.1 ps at TT and
--2.8 ps at FF, both to D of ``u_seed_load.accepted_count[0]``. They read
+sessions read their corner's func SDC without drivers and with ideal edges
+at the clock ports. In run RC5 they read the worst hold as -1.0 ps at SS
+from ``scan_in[14]`` to the first flip-flop of chain 14, +6.7 ps at TT and
++0.1 ps at FF, both to D of ``u_seed_load.accepted_count[0]``. They read
 the worst setup as +7.2 ps at SS, +110.2 ps at TT and +141.7 ps at FF.
 Internal paths are not part of the models, and sign-off's internal figures
 stand.
@@ -651,4 +746,5 @@ them as estimates:
   with ``scan_en`` at 0 only, and the chains are covered by the scan shift
   simulation on the final netlist.
 * The Liberty models are in func mode only. Shift and capture timing at
-  your level must use the netlist, the SPEF and the mode's SDC.
+  your level must use the netlist, the SPEF and the SDC file of the mode
+  and corner.
