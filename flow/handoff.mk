@@ -101,7 +101,7 @@ handoff: $(HANDOFF_OUT)/work/shift_ir/shift_ir.rpt
 
 # Read-back test on a finished hand-off
 # It needs the views of make handoff and the same SIGNOFF_OUT, and times
-# func at FF three times, so it takes a few minutes.
+# func at FF four times, so it takes about two minutes.
 .PHONY: handoff-test
 handoff-test:
 	tests/handoff/run.sh $(HANDOFF_OUT) $(SIGNOFF_OUT) $(RESULTS)/6_final.odb
