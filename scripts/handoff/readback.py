@@ -151,6 +151,8 @@ for corner in CORNERS:
 # uncertainty and reference registers as sign-off read.
 rows = []
 for mode, corner in sessions:
+    read = work / f"readback_{mode}_{corner}.sdc"
+    read.unlink(missing_ok=True)
     text = session(f"{mode}_{corner}", {"HANDOFF_CHECK": "netlist", "HANDOFF_MODE": mode, "HANDOFF_CORNER": corner})
     timed = re.search(rf"^readback: timed {mode} {corner} setup_ns (\S+) hold_ns (\S+)$", text, re.M)
     if not timed:
@@ -172,12 +174,12 @@ for mode, corner in sessions:
 
     # Compare derates, uncertainty and reference registers
     record = signoff / "timing" / mode / corner
-    read = work / f"readback_{mode}_{corner}.sdc"
+    handed = out / f"sdc/dieppe_{mode}_{corner}.sdc"
     if not (record / "effective.sdc").is_file() or not (record / "sta.tsv").is_file():
         miss(f"{mode} at {corner}: sign-off's timing record {record} is missing")
         continue
-    if not read.is_file():
-        miss(f"{mode} at {corner}: the session wrote no {read.name}")
+    if not read.is_file() or not handed.is_file():
+        miss(f"{mode} at {corner}: no {handed.name}, or the session wrote no {read.name}")
         continue
     commands = {"set_timing_derate", "set_clock_uncertainty"}
     ours = constraint_lines(read, commands)
@@ -191,7 +193,7 @@ for mode, corner in sessions:
             miss(f"{mode} at {corner}: the hand-off SDC sets '{line}', which sign-off did not")
     else:
         say(f"{mode} at {corner}: {len(ours)} derate and uncertainty lines as sign-off's")
-    ours = references_in_sdc(out / f"sdc/dieppe_{mode}_{corner}.sdc")
+    ours = references_in_sdc(handed)
     theirs = references_of_signoff(record / "sta.tsv")
     if not theirs:
         miss(f"{mode} at {corner}: sign-off's sta.tsv names no reference register")
