@@ -31,12 +31,12 @@ sign-off folder of the same run (``SIGNOFF_OUT``, by default
 ``build/signoff/full``) and names the run with ``RUN``. It ends by reading
 every view back and fails on any miss. The views described here were
 written again from run RC5's final database and sign-off folder by the
-hand-off scripts of commit ``4f39027``, with::
+hand-off scripts of commit ``324311e``, with::
 
   make handoff WORK_HOME=<RC5 flow folder> SIGNOFF_OUT=<RC5 sign-off folder> RUN=RC5 HANDOFF_THREADS=4
 
 The read-back passed with 0 misses, and ``manifest.tsv`` lists 22 files,
-each with commit ``4f39027f7c65`` and run RC5.
+each with commit ``324311e57b3a`` and run RC5.
 
 .. list-table::
    :header-rows: 1
