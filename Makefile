@@ -109,14 +109,14 @@ $(RESULTS)/4_1_cts.odb: $(DIGESTS)/4_1_cts.sha
 
 # Timing repair at both corners
 $(DIGESTS)/4_cts.sha: $(RESULTS)/4_1_cts.odb FORCE
-	$(call digest,$< flow/repair_timing.tcl flow/corners.tcl flow/stage.tcl flow/config.mk $(SDC_FILE))
+	$(call digest,$< flow/repair_timing.tcl flow/repair_hold.tcl flow/corners.tcl flow/stage.tcl flow/config.mk $(SDC_FILE))
 
 $(RESULTS)/4_cts.odb: $(DIGESTS)/4_cts.sha
 	$(call stage,flow/repair_timing.tcl,4_2_repair_timing)
 
 # Global route
 $(DIGESTS)/5_1_grt.sha: $(RESULTS)/4_cts.odb FORCE
-	$(call digest,$< flow/global_route.tcl flow/ready_delay.tcl flow/corners.tcl flow/stage.tcl flow/config.mk $(SDC_FILE))
+	$(call digest,$< flow/global_route.tcl flow/repair_hold.tcl flow/ready_delay.tcl flow/corners.tcl flow/stage.tcl flow/config.mk $(SDC_FILE))
 
 $(RESULTS)/5_1_grt.odb: $(DIGESTS)/5_1_grt.sha
 	$(call stage,flow/global_route.tcl,5_1_global_route)

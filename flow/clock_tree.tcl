@@ -534,7 +534,300 @@ proc balance_groups { groups } {
   }
 }
 
+
+# Trim the skew at the registers
+# The builder balances the gated branches against the free ones with
+# chains of delay buffers, and left the phase 0 registers of run RC5
+# 145 ps apart on placement estimates, with some branches six delay
+# buffers deep. Every register on clk is timed at slow. A delay buffer
+# above late registers comes out where its subtree's mean stays within the
+# window without it, and the top of a subtree that lies early takes delay
+# buffers of its own, so registers that a removal leaves early are padded
+# in the next round. The topmost such cell is taken first, and each
+# register is moved at most once a round.
+set trim_window 18.0
+set trim_step 22.0
+set trim_cell BUFx2_ASAP7_75t_R
+
+# Tree cells above each register's clock pin, nearest first
+proc register_chains { } {
+  set block [ord::get_db_block]
+  set chains {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]] } {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set chain {}
+    set net [$iterm getNet]
+    while { 1 } {
+      set driver [driver_inst $net]
+      if { $driver == "NULL" } {
+        break
+      }
+      set name [[$driver getMaster] getName]
+      if { [string match BUF* $name] } {
+        set input [$driver findITerm A]
+      } elseif { [string match ICG* $name] } {
+        set input [$driver findITerm CLK]
+      } else {
+        break
+      }
+      lappend chain $driver
+      set net [$input getNet]
+      if { $net == "NULL" } {
+        break
+      }
+    }
+    dict set chains $iterm $chain
+  }
+  return $chains
+}
+
+# Clock input pin of a tree cell
+proc tree_input { inst } {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+# Worst slew at slow of a list of pins, in ps
+proc worst_slew { iterms } {
+  sta::worst_slack_cmd max
+  set worst 0.0
+  foreach iterm $iterms {
+    set worst [expr { max($worst, [get_property [sta::find_pin [pin_name $iterm]] slew_max]) }]
+  }
+  return $worst
+}
+
+# Tree cells above the SRAM clock pins
+proc macro_chain_cells { } {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set net [[$inst findITerm clk] getNet]
+    while { $net != "NULL" } {
+      set driver [driver_inst $net]
+      if { $driver == "NULL" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]] } {
+        break
+      }
+      dict set cells [$driver getName] 1
+      set net [[tree_input $driver] getNet]
+    }
+  }
+  return $cells
+}
+
+proc trim_skew { rounds } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  for { set round 0 } { $round < $rounds } { incr round } {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set chains [register_chains]
+    set arrivals {}
+    dict for {iterm chain} $chains {
+      set value [latency $iterm clk slow]
+      if { $value != {} } {
+        dict set arrivals $iterm $value
+      }
+    }
+    set sorted [lsort -real [dict values $arrivals]]
+    set count [llength $sorted]
+    set median [lindex $sorted [expr { $count / 2 }]]
+    set low [expr { $median - $::trim_window }]
+    set high [expr { $median + $::trim_window }]
+    puts [format "cts: trim round %d, %d registers at slow from %.1f to %.1f ps, median %.1f, 1%% %.1f, 99%% %.1f" \
+      $round $count [lindex $sorted 0] [lindex $sorted end] $median \
+      [lindex $sorted [expr { $count / 100 }]] [lindex $sorted [expr { $count - 1 - $count / 100 }]]]
+    if { [lindex $sorted end] - [lindex $sorted 0] <= 2 * $::trim_window } {
+      break
+    }
+
+    # Gather each tree cell's registers
+    set below {}
+    dict for {iterm value} $arrivals {
+      foreach inst [dict get $chains $iterm] {
+        dict lappend below [$inst getName] $iterm
+      }
+    }
+    set stats {}
+    dict for {name iterms} $below {
+      set values [lmap iterm $iterms { dict get $arrivals $iterm }]
+      dict set stats $name [list [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+        [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]]
+    }
+
+    # Read each delay buffer's own delay before anything changes
+    # The cells above an SRAM's chain stay, as the chain was tuned to them.
+    set pinned [macro_chain_cells]
+    set delays {}
+    dict for {name entry} $stats {
+      if { [regexp {^(delaybuf_|clock_delay_)} $name] && ![dict exists $pinned $name] } {
+        set inst [$block findInst $name]
+        if { [string match BUF* [[$inst getMaster] getName]] } {
+          dict set delays $name [expr { [latency [$inst findITerm Y] clk slow] - [latency [$inst findITerm A] clk slow] }]
+        }
+      }
+    }
+
+    # Choose late delay buffers to take out and early subtrees to pad,
+    # topmost first
+    set order [lsort -integer -decreasing -index 0 [lmap {name entry} $stats { list [lindex $entry 0] $name }]]
+    set moved {}
+    set removals {}
+    set pads {}
+    foreach entry $order {
+      set name [lindex $entry 1]
+      lassign [dict get $stats $name] size earliest latest mean
+      set iterms [dict get $below $name]
+      set taken 0
+      foreach iterm $iterms {
+        if { [dict exists $moved $iterm] } {
+          set taken 1
+          break
+        }
+      }
+      if { $taken } {
+        continue
+      }
+      if { $latest > $high && [dict exists $delays $name] && $mean - [dict get $delays $name] >= $low } {
+        lappend removals $name
+      } elseif { $latest < $median - 0.6 * $::trim_step && $earliest < $low && ![dict exists $pinned $name] } {
+        set count [expr { int(min($median - $mean, $high - $latest) / $::trim_step + 0.5) }]
+        if { $count < 1 } {
+          continue
+        }
+        lappend pads $name $count
+      } else {
+        continue
+      }
+      foreach iterm $iterms {
+        dict set moved $iterm 1
+      }
+    }
+
+    # Take the delay buffers out
+    foreach name $removals {
+      set inst [$block findInst $name]
+      set input_net [[$inst findITerm A] getNet]
+      set output_net [[$inst findITerm Y] getNet]
+      foreach load [$output_net getITerms] {
+        if { [$load getIoType] == "INPUT" } {
+          $load disconnect
+          $load connect $input_net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+    }
+
+    # Pad the early subtrees at their top
+    estimate_parasitics -placement
+    set buffers 0
+    foreach {name count} $pads {
+      set inst [$block findInst $name]
+      set input [tree_input $inst]
+      lassign [$inst getLocation] x y
+      for { set index 0 } { $index < $count } { incr index } {
+        set buffer_name "clock_trim_[clock clicks]"
+        insert_buffer -buffer_cell $::trim_cell -load_pins [list [sta::find_pin [pin_name $input]]] \
+          -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+          -buffer_name $buffer_name -net_name ${buffer_name}_net
+      }
+      incr buffers $count
+    }
+    # Pad early registers that share a leaf with others in the window
+    set early {}
+    dict for {iterm value} $arrivals {
+      if { $value < $low && ![dict exists $moved $iterm] } {
+        dict lappend early [[$iterm getNet] getName] $iterm
+      }
+    }
+    dict for {net_name iterms} $early {
+      set mean [expr { [tcl::mathop::+ {*}[lmap iterm $iterms { dict get $arrivals $iterm }]] / [llength $iterms] }]
+      set count [expr { int(($median - $mean) / $::trim_step + 0.5) }]
+      if { $count < 1 } {
+        continue
+      }
+      lassign [centroid $iterms] x y
+      set loads [lmap iterm $iterms { sta::find_pin [pin_name $iterm] }]
+      for { set index 0 } { $index < $count } { incr index } {
+        set buffer_name "clock_trim_[clock clicks]"
+        insert_buffer -buffer_cell $::trim_cell -load_pins $loads \
+          -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+          -buffer_name $buffer_name -net_name ${buffer_name}_net
+        set loads [list [sta::find_pin "$buffer_name/A"]]
+      }
+      incr buffers $count
+      lappend pads $net_name $count
+    }
+
+    # Lift late registers off the slew mend's repeaters
+    # A group is moved onto the net that feeds its repeater, and back again
+    # where its slew then passes the mend limit.
+    set late {}
+    dict for {iterm value} $arrivals {
+      if { $value > $high && ![dict exists $moved $iterm] } {
+        set driver [driver_inst [$iterm getNet]]
+        if { $driver != "NULL" && [string match clock_local_* [$driver getName]] } {
+          dict lappend late [$driver getName] $iterm
+        }
+      }
+    }
+    set lifted 0
+    dict for {name iterms} $late {
+      set repeater [$block findInst $name]
+      set source [[$repeater findITerm A] getNet]
+      set net [[$repeater findITerm Y] getNet]
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $source
+      }
+      estimate_parasitics -placement
+      if { [worst_slew $iterms] > $::mend_limit } {
+        foreach iterm $iterms {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        continue
+      }
+      incr lifted
+      set loaded 0
+      foreach iterm [$net getITerms] {
+        if { [$iterm getIoType] == "INPUT" } {
+          set loaded 1
+        }
+      }
+      if { !$loaded } {
+        odb::dbInst_destroy $repeater
+        odb::dbNet_destroy $net
+      }
+    }
+
+    set removed [llength $removals]
+    set padded [expr { [llength $pads] / 2 }]
+    puts "cts: trim round $round, removed $removed delay buffers, padded $padded subtrees and leaves with $buffers buffers, lifted $lifted groups"
+    if { !$removed && !$padded && !$lifted } {
+      break
+    }
+    global_connect
+    detailed_placement
+  }
+  estimate_parasitics -placement
+}
+
 balance_groups $groups
+
+trim_skew 8
 
 # Hang the SRAM clock pins on the phase 0 tree
 # The macros' inputs need about 50 ps of hold. Each macro takes buffers of
@@ -652,15 +945,12 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# Bring the port registers to the mean arrival
+# Registers on port paths
 # The specification's port budgets count from the mean clock arrival at the
 # registers, and sign-off holds every register on a port path to within 5%
 # of the period of that mean at every corner. Func mode times scan_in and
 # scan_out against clk, so each chain's first and last registers count as
-# port registers too (in run RC1 the end of chain 8 was the latest of all). A register that the tree
-# clocks early loses its lateness from the input budget, so each group of
-# early port registers on one tree net takes delay buffers ahead of its
-# clock pins. A late one is reported, since a buffer cannot make it earlier.
+# port registers too. The trim keeps them near the mean with the rest.
 proc port_registers { } {
   set skip {clk reg_clk test_clk rst_n reg_rst_n test_mode scan_en}
   set found {}
@@ -708,96 +998,16 @@ proc port_offsets { names } {
   return $offsets
 }
 
-# Only registers that capture from an input and launch no output are
-# delayed, since a later clock costs an output path what it gives an input.
 set port_sides [port_registers]
 set port_names [dict keys $port_sides]
 puts "cts: [llength $port_names] registers on port paths"
-for { set round 0 } { $round < 4 } { incr round } {
-  estimate_parasitics -placement
-  set offsets [port_offsets $port_names]
-  set early {}
-  dict for {inst entry} $offsets {
-    lassign $entry clock pin values
-    set slow [dict get $values slow]
-    if { $slow > 10.0 && [dict get $port_sides $inst] == "input" } {
-      set iterm [sta::sta_to_db_pin $pin]
-      dict lappend early [[$iterm getNet] getName] [list $iterm $slow]
-    }
-  }
-  if { ![dict size $early] } {
-    break
-  }
-  dict for {net entries} $early {
-    set iterms [lmap entry $entries { lindex $entry 0 }]
-    set mean_early [expr { [tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 1 }]] / [llength $entries] }]
-    set count [expr { max(1, int(round($mean_early / 22.0))) }]
-    lassign [centroid $iterms] x y
-    for { set index 0 } { $index < $count } { incr index } {
-      set name "clock_port_delay_[clock clicks]"
-      insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [lmap iterm $iterms { sta::find_pin [pin_name $iterm] }] \
-        -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-        -buffer_name $name -net_name ${name}_net
-    }
-    puts [format "cts: %3d port registers on %-48s %5.1f ps early, %d delay buffers" [llength $iterms] $net $mean_early $count]
-  }
-}
 
-# Lend time from the output side to the input side
-# A register that captures from an input and also launches an output, such
-# as vector_out's output register, may take a later clock where its input
-# side misses and its output side has room, as long as it stays within the
-# port-register window of the mean (40 ps late here, against the 47 ps
-# that 5% of the period allows).
-sta::worst_slack_cmd max
-set offsets [port_offsets $port_names]
-set lend {}
-dict for {inst entry} $offsets {
-  if { [lindex $entry 0] != "clk" } {
-    continue
-  }
-  set d_pin {}
-  set q_pin {}
-  foreach pin [get_pins -of_objects [get_cells -of_objects [lindex $entry 1]]] {
-    switch -- [get_property $pin lib_pin_name] {
-      D { set d_pin $pin }
-      QN { set q_pin $pin }
-    }
-  }
-  if { $d_pin == {} || $q_pin == {} } {
-    continue
-  }
-  set d_slack [get_property $d_pin slack_max]
-  set q_slack [get_property $q_pin slack_max]
-  set late [expr { -[dict get [lindex $entry 2] slow] }]
-  if { $d_slack >= 0.0 } {
-    continue
-  }
-  set delay [expr { min(-$d_slack, $q_slack - 25.0, 40.0 - $late) }]
-  if { $delay >= 22.0 } {
-    set iterm [sta::sta_to_db_pin [lindex $entry 1]]
-    dict lappend lend [[$iterm getNet] getName] [list $iterm $delay]
-  }
-}
-dict for {net entries} $lend {
-  set iterms [lmap entry $entries { lindex $entry 0 }]
-  set delay [tcl::mathfunc::min {*}[lmap entry $entries { lindex $entry 1 }]]
-  set count [expr { int($delay / 22.0) }]
-  lassign [centroid $iterms] x y
-  for { set index 0 } { $index < $count } { incr index } {
-    set name "clock_port_delay_[clock clicks]"
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [lmap iterm $iterms { sta::find_pin [pin_name $iterm] }] \
-      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-      -buffer_name $name -net_name ${name}_net
-  }
-  puts [format "cts: %3d port registers on %-48s lent %5.1f ps from the output side, %d delay buffers" [llength $iterms] $net $delay $count]
-}
+# Mend and trim again below the SRAM chains
+mend_slew $mend_limit 4
+trim_skew 6
 global_connect
 detailed_placement
 estimate_parasitics -placement
-
-# Mend again below the port registers' delay buffers
-mend_slew $mend_limit 4
 
 # Bring late port registers forward
 # A buffer cannot make a register earlier. A group of late port registers
@@ -831,8 +1041,9 @@ mend_slew $mend_limit 4
 # net that it hangs the group on, which delays every other register below
 # that net: in the same run, moving seven vector_out groups onto their
 # gate tree's first net left the eighth 54.2 ps late, from 28.1. A move
-# that pushes any other port register more than 3 ps later, past the
-# start, is undone.
+# that pushes any other port register past the start and more than 3 ps
+# later than it stood before the first move is undone, so that moves
+# cannot add up.
 set hoist_start 20.0
 set hoist_target 10.0
 set hoist_overshoot 25.0
@@ -866,14 +1077,6 @@ proc parent_net { net } {
   return [[$driver findITerm A] getNet]
 }
 
-# Worst slew at slow of a list of pins, in ps
-proc worst_slew { iterms } {
-  set worst 0.0
-  foreach iterm $iterms {
-    set worst [expr { max($worst, [get_property [sta::find_pin [pin_name $iterm]] slew_max]) }]
-  }
-  return $worst
-}
 
 # Move a group's clock pins onto another net, through a buffer of their own
 # when asked; returns the buffer or NULL
@@ -975,6 +1178,7 @@ dict for {inst entry} $offsets {
   dict lappend late_groups [$net getName] [list $inst $iterm $late $clock]
 }
 puts "cts: [dict size $late_groups] tree nets hold port registers over $hoist_start ps late"
+set lateness_start [register_lateness $all_entries $clock_means]
 dict for {net_name entries} $late_groups {
   set net [$block findNet $net_name]
   set names [lmap entry $entries { lindex $entry 0 }]
@@ -990,7 +1194,6 @@ dict for {net_name entries} $late_groups {
   }
   set kept 0
   set slack_before [input_slack $entries]
-  set lateness_before [register_lateness $all_entries $clock_means]
   foreach candidate $candidates {
     lassign $candidate source buffered skipped
     if { $source == "NULL" } {
@@ -1015,7 +1218,7 @@ dict for {net_name entries} $late_groups {
       if { $other in $names } {
         continue
       }
-      if { $late_after > max([dict get $lateness_before $other] + 3.0, $hoist_start) } {
+      if { $late_after > max([dict get $lateness_start $other] + 3.0, $hoist_start) } {
         incr pushed
         set pushed_worst [expr { max($pushed_worst, $late_after) }]
       }

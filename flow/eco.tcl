@@ -72,8 +72,14 @@ set block [ord::get_db_block]
 set wires_before [wire_census]
 
 set rounds [expr { [info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 4 }]
-set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 2.0 }]
-set hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 2.0 }]
+# Aim 2 ps above release 1.2's margins at sign-off: 20 ps of func setup
+# at SS and 5 ps of hold in every mode and corner
+set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 22.0 }]
+set hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 7.0 }]
+
+# A hold swap may spend setup down to 2 ps, since a hold miss fails the
+# block and a thin setup margin does not
+set hold_setup_floor 2.0
 
 # Report setup and hold at both corners
 proc report_eco { label } {
@@ -443,7 +449,7 @@ if { $eco_mode eq "func" } {
 # Swap in rounds until a round changes nothing
 for { set round 1 } { $round <= $rounds } { incr round } {
   set setup_swaps [llength [setup_fix [setup_endpoints $setup_margin] $setup_margin $hold_margin]]
-  set hold_swaps [hold_pass $hold_margin $setup_margin]
+  set hold_swaps [hold_pass $hold_margin $hold_setup_floor]
   puts "eco: round $round, $setup_swaps setup swaps, $hold_swaps hold swaps"
   report_eco "round $round"
   if { $setup_swaps + $hold_swaps == 0 } {

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/ready_delay.tcl
+source [file dirname [info script]]/repair_hold.tcl
 read_corner_stage 4_cts.odb
 
 # Route signals on M2 to M7 and clocks from M4
@@ -30,14 +31,15 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_co
 # From global route (G2) to the routed database (R1), setup at SS fell by
 # 3.7 ps, and sign-off of R1's database (F2) left 2.9 ps of func hold
 # missing at FF and 1.5 ps of shift hold in hand after a 10 ps margin
-# here. Setup takes 10 ps and hold 15 ps, so that detailed routing starts
-# with timing met by more than that step.
+# here. Hold takes 15 ps (10 on the scan links, see repair_hold.tcl).
+# Setup takes 25 ps, since release 1.2 asks for 20 ps of func setup at
+# SS after sign-off, where RC5 ended at 7.2 ps from a 10 ps margin here.
 estimate_parasitics -global_routing
 # Bound the passes: a path that no move improves (the reset gating of
 # vec_valid in a trial) otherwise holds the stage for hundreds of passes.
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 200 -verbose
+repair_timing -setup -setup_margin 25 -repair_tns 100 -max_passes 200 -verbose
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 15 -max_buffer_percent 20 -verbose
+repair_hold
 
 # Delay the ready selects' direct branches where hold still misses
 delay_ready_branches 15.0

@@ -1,6 +1,7 @@
 # Timing repair after the clock tree
 
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/repair_hold.tcl
 read_corner_stage 4_1_cts.odb
 
 set block [ord::get_db_block]
@@ -134,21 +135,22 @@ repair_design -verbose
 
 # Repair setup, then hold with margins
 # Global route repairs again, so these margins only need to carry the
-# design there. They equal global route's, which are derived there.
+# design there. Hold equals global route's, derived there, and setup
+# takes 20 ps of the 25 that global route asks.
 # scan_en is left free in the flow's constraints, so the shift paths
 # through each flop's scan input are repaired here as well.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 report_corners
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 15 -max_buffer_percent 20 -verbose
+repair_hold
 
 # A hold round can leave a few endpoints, so repair once more after the
 # legalization that the first round's buffers need
 global_connect
 detailed_placement
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 15 -max_buffer_percent 20 -verbose
+repair_hold
 
 # Legalize and check
 global_connect

@@ -32,7 +32,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 set sta_preset_clear_arcs_enabled 1
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+# Hold is repaired against an ideal edge at every input, which arrives
+# earlier than through the BUFx4 that sign-off assumes, so that neither
+# driver makes an input miss hold.
+set_driving_cell -max -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_input_transition -min 0 [all_inputs]
 set_load 10 [all_outputs]
 
 # Root multiplexers
