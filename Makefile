@@ -131,8 +131,11 @@ $(RESULTS)/5_2_route.odb: $(DIGESTS)/5_2_route.sha
 # Threshold-voltage swaps on the routed database
 include flow/eco.mk
 
+# Threshold-voltage recovery by slack
+include flow/vt.mk
+
 # Fill and final views
-$(DIGESTS)/6_final.sha: $(RESULTS)/5_3_eco.odb FORCE
+$(DIGESTS)/6_final.sha: $(RESULTS)/5_4_vt.odb FORCE
 	$(call digest,$< flow/finish.tcl flow/corners.tcl flow/stage.tcl flow/config.mk $(SDC_FILE))
 
 $(RESULTS)/6_final.odb: $(DIGESTS)/6_final.sha

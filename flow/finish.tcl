@@ -1,7 +1,7 @@
 # Fill and final database
 
 source [file dirname [info script]]/corners.tcl
-read_corner_stage 5_3_eco.odb
+read_corner_stage 5_4_vt.odb
 
 # Fill the empty sites
 filler_placement $::env(FILL_CELLS)
