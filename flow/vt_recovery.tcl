@@ -538,15 +538,25 @@ if { $vt_step ne "finish" } {
 }
 
 # Finish run: report the power before and after, and write the database
+# The kit's macro views carry their own power, which the swaps leave alone,
+# so the logic's power is the total less the macro row.
 proc power_figures { corner } {
   sta::redirect_string_begin
-  report_power -corner $corner
+  report_power -corner $corner -digits 6
   set text [sta::redirect_string_end]
   puts $text
-  if { ![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $text -> internal switching leakage total] } {
-    utl::error FLW 829 "report_power at $corner gave no total"
+  set rows {}
+  foreach group {Macro Total} {
+    if { ![regexp -line "^$group\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)" $text -> internal switching leakage total] } {
+      utl::error FLW 829 "report_power at $corner gave no $group row"
+    }
+    dict set rows $group [list $internal $switching $leakage $total]
   }
-  return [list $internal $switching $leakage $total]
+  set logic {}
+  foreach total [dict get $rows Total] macro [dict get $rows Macro] {
+    lappend logic [expr { 1e3 * ($total - $macro) }]
+  }
+  return $logic
 }
 
 set swaps [read_swaps $::env(RESULTS_DIR)/$list_in]
@@ -581,13 +591,17 @@ foreach key [lsort -command {apply {{a b} {
 }
 lappend lines [format "%-6s %-6s %8s %7d" all "" "" [dict size $swaps]]
 lappend lines ""
+lappend lines "logic power without the macros, default activity"
 lappend lines [format "%-8s %-7s %12s %12s %12s %12s" corner state internal_mw switching_mw leakage_mw total_mw]
 foreach corner $corners {
   foreach state {before after} {
-    lassign [dict get $power $state $corner] internal switching leakage total
-    lappend lines [format "%-8s %-7s %12.4f %12.4f %12.4f %12.4f" $corner $state \
-      [expr { 1e3 * $internal }] [expr { 1e3 * $switching }] [expr { 1e3 * $leakage }] [expr { 1e3 * $total }]]
+    lappend lines [format "%-8s %-7s %12.3f %12.3f %12.3f %12.3f" $corner $state {*}[dict get $power $state $corner]]
   }
+  lassign [dict get $power before $corner] - - leakage_before total_before
+  lassign [dict get $power after $corner] - - leakage_after total_after
+  lappend lines [format "%-8s %-7s %12s %12s %11.1f%% %11.1f%%" $corner change "" "" \
+    [expr { 100.0 * ($leakage_after - $leakage_before) / $leakage_before }] \
+    [expr { 100.0 * ($total_after - $total_before) / $total_before }]]
 }
 set report [open $::env(REPORTS_DIR)/5_4_vt.rpt w]
 foreach line $lines {
