@@ -1,13 +1,4 @@
 # Threshold-voltage recovery on the routed database
-#
-# Every run reads the ECO's database and the swap list that the run before
-# it wrote, and times one mode at one corner, as sign-off does. The swap run
-# (func at the slow corner) steps cells with setup to spare to the next
-# slower flavour in bands of slack, from the widest band down. The check
-# runs time the swaps in the other modes and corners against the database
-# before any swap, and restore every swap that takes an endpoint under its
-# guard or below its own slack before the swaps. The finish run applies the
-# list, reports the power before and after, and writes the database.
 
 source [file dirname [info script]]/stage.tcl
 source [file dirname [info script]]/eco_helpers.tcl
@@ -101,8 +92,10 @@ proc db_inst_of { pin } {
 
 # Take a cell that may step to a slower flavour
 # Macros, tie and physical cells, clock gates, hold buffers and every cell
-# of the clock network stay as they are. A register may step, since its
-# clock pin only loads the tree.
+# of the clock network stay as they are. A scan register may step, since
+# its clock pin only loads the tree. The registers outside the chains are
+# the synchronizers and the phase counter, and keep their flavour, because
+# a slower synchronizer stage resolves metastability more slowly.
 proc recoverable { inst } {
   set master [$inst getMaster]
   if { [$master getType] ne "CORE" || [$inst isDoNotTouch] } {
@@ -113,6 +106,9 @@ proc recoverable { inst } {
     return 0
   }
   set sequential [$master isSequential]
+  if { $sequential && ![string match SDFH* $name] } {
+    return 0
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net == "NULL" || [$net getSigType] ne "CLOCK" } {
@@ -415,9 +411,6 @@ proc apply_swaps { swaps } {
       utl::error FLW 826 "swap list names $name, which the database lacks"
     }
     set master [$inst getMaster]
-    if { [$master getName] eq $new } {
-      continue
-    }
     if { [$master getName] ne $old } {
       utl::error FLW 827 "$name is [$master getName], where the swap list expects $old"
     }
@@ -431,6 +424,8 @@ set wires_before [wire_census]
 set start [clock seconds]
 
 # Swap run: step cells down band by band
+# Every run reads the ECO's database, so the check runs can time the
+# design before any swap in their own mode and corner.
 if { $vt_step eq "swap" } {
   if { $vt_mode ne "func" || $vt_corner ne "slow" } {
     utl::error FLW 828 "the swap run times func at the slow corner"
@@ -511,6 +506,9 @@ if { $vt_step eq "swap" } {
 }
 
 # Check run: time the list in this mode and corner
+# An undo only takes a cell back to its master in the ECO's database, so
+# the paths that an earlier check run passed move back toward their slack
+# before the swaps. Time the final database in every mode to confirm it.
 if { $vt_step eq "check" } {
   set swaps [read_swaps $::env(RESULTS_DIR)/$list_in]
   set figures_before [report_vt before]
