@@ -93,9 +93,12 @@ recorded.
 mode from a sign-off run's timing folder.
 
 `make handoff` writes the views for chip integration into `build/handoff/`
-(GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, flat SDC for each mode,
-scan chains and both IR reports), reads them back and lists them in
-`manifest.tsv`. It takes the final database from `RESULTS` and the sign-off
+(GDS, LEF, Liberty at SS, TT and FF, netlists, one SPEF that serves every
+corner, since the kit has one RC set, a flat SDC for each mode and corner,
+scan chains and both IR reports), times them back in every mode and corner
+against sign-off's figures and lists them in `manifest.tsv`.
+`make handoff-test` then checks that the read-back catches a wrong corner's
+constraints, missing derates and a moved sign-off figure. It takes the final database from `RESULTS` and the sign-off
 folder from `SIGNOFF_OUT`, and `make signoff` ends with it. How to use the
 views is in `doc/integration.rst`.
 
