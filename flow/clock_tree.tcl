@@ -1009,6 +1009,59 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# Lend time from the output side to the input side
+# A register that captures from an input and also launches an output, such
+# as vector_out's output register, may take a later clock where its input
+# side misses and its output side has room, as long as it stays within the
+# port-register window of the mean (40 ps late here, against the 47 ps
+# that 5% of the period allows).
+sta::worst_slack_cmd max
+set offsets [port_offsets $port_names]
+set lend {}
+dict for {inst entry} $offsets {
+  if { [lindex $entry 0] != "clk" } {
+    continue
+  }
+  set d_pin {}
+  set q_pin {}
+  foreach pin [get_pins -of_objects [get_cells -of_objects [lindex $entry 1]]] {
+    switch -- [get_property $pin lib_pin_name] {
+      D { set d_pin $pin }
+      QN { set q_pin $pin }
+    }
+  }
+  if { $d_pin == {} || $q_pin == {} } {
+    continue
+  }
+  set d_slack [get_property $d_pin slack_max]
+  set q_slack [get_property $q_pin slack_max]
+  set late [expr { -[dict get [lindex $entry 2] slow] }]
+  if { $d_slack >= 0.0 } {
+    continue
+  }
+  set delay [expr { min(-$d_slack, $q_slack - 25.0, 40.0 - $late) }]
+  if { $delay >= 22.0 } {
+    set iterm [sta::sta_to_db_pin [lindex $entry 1]]
+    dict lappend lend [[$iterm getNet] getName] [list $iterm $delay]
+  }
+}
+dict for {net entries} $lend {
+  set iterms [lmap entry $entries { lindex $entry 0 }]
+  set delay [tcl::mathfunc::min {*}[lmap entry $entries { lindex $entry 1 }]]
+  set count [expr { int($delay / 22.0) }]
+  lassign [centroid $iterms] x y
+  for { set index 0 } { $index < $count } { incr index } {
+    set name "clock_port_delay_[clock clicks]"
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [lmap iterm $iterms { sta::find_pin [pin_name $iterm] }] \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -buffer_name $name -net_name ${name}_net
+  }
+  puts [format "cts: %3d port registers on %-48s lent %5.1f ps from the output side, %d delay buffers" [llength $iterms] $net $delay $count]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # Bring late port registers forward
 # A buffer cannot make a register earlier. A group of late port registers
 # on one tree net is moved up its branch instead, so that it skips one or
