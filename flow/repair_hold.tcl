@@ -7,8 +7,10 @@
 # buffers (HB*xp67), which the platform bars, are freed for this, since
 # one of them gives the delay of several plain buffers. No hold buffer
 # goes where setup would keep less than 35 ps, except in a last pass for
-# the port inputs whose budgets leave both setup and hold short (vec_ready
-# into u_vector_out in run T1), which keeps 10 ps of setup.
+# the port inputs whose budgets leave both setup and hold short, which
+# keeps setup met only. In trial T8, vec_ready reached u_vector_out.vec_valid
+# with 31 ps of setup at SS and 26.5 ps short of hold at FF after global
+# route.
 proc repair_hold { } {
   set scan_inputs {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -21,6 +23,6 @@ proc repair_hold { } {
   repair_timing -hold -hold_margin 15 -setup_margin 35 -max_buffer_percent 20 -verbose
   unset_path_exceptions -hold -to $scan_inputs
   repair_timing -hold -hold_margin 10 -setup_margin 35 -max_buffer_percent 20 -verbose
-  repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 20 -verbose
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose
   set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 }
