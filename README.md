@@ -89,6 +89,10 @@ an empty build folder. Sign-off compares its figures with `runs/signoff.csv`,
 which `signoff run signoff/dieppe.toml --record` writes, so a run whose
 figures moved by more than 2% fails the record check until they are
 recorded.
+After the ECO, the stage `5_4_vt` (`make vt`) steps cells with setup to
+spare to a slower threshold-voltage flavour and checks every mode at SS
+and FF. The stage is newer than RC5. Its trial on RC5's database is recorded in
+`runs/vt_recovery.rst`, and no `make signoff` run has included it yet.
 `scripts/signoff_excerpts.py` writes the worst setup and hold path of each
 mode from a sign-off run's timing folder.
 
