@@ -46,7 +46,7 @@ one batch). Up to 0.5 ps of such a loss is accepted while the endpoint
 stays at or above the worst slack before the swaps. A larger one undoes
 the whole batch, which happened once in the trial below.
 
-Trial T3 on RC5
+Trial V1 on RC5
 ---------------
 
 The stage at commit ``bc6efcd`` ran on a copy of RC5's ``5_3_eco.odb``
