@@ -1094,9 +1094,12 @@ estimate_parasitics -placement
 # net that it hangs the group on, which delays every other register below
 # that net: in the same run, moving seven vector_out groups onto their
 # gate tree's first net left the eighth 54.2 ps late, from 28.1. A move
-# that pushes any other port register past the start and more than 3 ps
-# later than it stood before the first move is undone, so that moves
-# cannot add up.
+# that pushes any other port register more than 3 ps later, past the
+# start, is undone. The guard compares with the tree before each move, so
+# moves can add up. Compared with the tree before the first move (trial
+# T9), it refused the only move that brought four window_load skid
+# registers from 55.8 ps late to the mean, since earlier moves had pushed
+# 228 others to 27.7 ps.
 set hoist_start 20.0
 set hoist_target 10.0
 set hoist_overshoot 25.0
@@ -1231,7 +1234,6 @@ dict for {inst entry} $offsets {
   dict lappend late_groups [$net getName] [list $inst $iterm $late $clock]
 }
 puts "cts: [dict size $late_groups] tree nets hold port registers over $hoist_start ps late"
-set lateness_start [register_lateness $all_entries $clock_means]
 dict for {net_name entries} $late_groups {
   set net [$block findNet $net_name]
   set names [lmap entry $entries { lindex $entry 0 }]
@@ -1247,6 +1249,7 @@ dict for {net_name entries} $late_groups {
   }
   set kept 0
   set slack_before [input_slack $entries]
+  set lateness_before [register_lateness $all_entries $clock_means]
   foreach candidate $candidates {
     lassign $candidate source buffered skipped
     if { $source == "NULL" } {
@@ -1271,7 +1274,7 @@ dict for {net_name entries} $late_groups {
       if { $other in $names } {
         continue
       }
-      if { $late_after > max([dict get $lateness_start $other] + 3.0, $hoist_start) } {
+      if { $late_after > max([dict get $lateness_before $other] + 3.0, $hoist_start) } {
         incr pushed
         set pushed_worst [expr { max($pushed_worst, $late_after) }]
       }
