@@ -1094,16 +1094,17 @@ estimate_parasitics -placement
 # net that it hangs the group on, which delays every other register below
 # that net: in the same run, moving seven vector_out groups onto their
 # gate tree's first net left the eighth 54.2 ps late, from 28.1. A move
-# that pushes any other port register more than 3 ps later, past the
-# start, is undone. The guard compares with the tree before each move, so
-# moves can add up. Compared with the tree before the first move (trial
-# T9), it refused the only move that brought four window_load skid
-# registers from 55.8 ps late to the mean, since earlier moves had pushed
-# 228 others to 27.7 ps.
+# that pushes any other port register more than 3 ps later, past 30 ps,
+# is undone. The guard compares with the tree before each move, so moves
+# can add up. In trial T9 the trimmed tree had the window_load registers
+# about 20 ps late, and the only move that brings four window_load skid
+# registers from 55.8 ps late to the mean pushed 228 of them to 27.7 ps,
+# which a limit at the start (20 ps) refused; sign-off allows 47.2 ps.
 set hoist_start 20.0
 set hoist_target 10.0
 set hoist_overshoot 25.0
 set hoist_setup_margin 10.0
+set hoist_push_limit 30.0
 
 # Worst setup slack in ps at the data and scan inputs of a group's registers
 proc input_slack { entries } {
@@ -1274,7 +1275,7 @@ dict for {net_name entries} $late_groups {
       if { $other in $names } {
         continue
       }
-      if { $late_after > max([dict get $lateness_before $other] + 3.0, $hoist_start) } {
+      if { $late_after > max([dict get $lateness_before $other] + 3.0, $hoist_push_limit) } {
         incr pushed
         set pushed_worst [expr { max($pushed_worst, $late_after) }]
       }
