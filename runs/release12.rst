@@ -1,0 +1,124 @@
+Release 1.2: clock tree, hold repair, power and hand-off
+========================================================
+
+Release 1.1 (run RC5) is signed off, but its clock tree spread clk over
+274 ps at SS once routed, hold repair added 4,501 buffers, and its worst
+setup path carried six of them. This record gives the cause found for each
+class, the change, the trials that judged it at the tree stage and at
+global route, and the clean run RC6. The trials ran on RC5's placed
+database (``3_place.odb``, commit ``b48d68d``) with copies of the flow
+scripts, each in a build folder of its own, on 4 to 6 threads.
+
+Where the skew came from
+------------------------
+
+The clock-tree script (``scripts/metrics/clock_tree.py --estimate``) read
+RC5's tree-stage database with the mode constraints, one corner a session.
+99% of the 6,844 clk registers lay within 78.5 ps at SS, and 29 registers
+more than 50 ps after the mean set the tail. The latest hung behind seven
+``delaybuf`` cells that the tree builder's latency balancing put between a
+phase gate and the ``_regs`` subtree of the stripe SRAM's wrapper clock:
+
+::
+
+   clock_tree:    1   654.0 ps (+114.4 from the mean) u_window_load.write_position[9]
+   clock_tree:      tree: ... u_clock_reset.g_phase[0].u_phase_gate.u_icg > delaybuf_48_clk ..
+                    delaybuf_53_clk > clock_local_... > delaybuf_54_clk > clkbuf_regs_4_clk > ...
+
+Routed, the same registers kept their order: the arrivals moved 57.5 ps
+earlier on average from the placement estimate to the extracted wires,
+with a standard deviation of 8.5 ps, so the tree stage's estimates are a
+fair guide to the routed spread.
+
+The change: a trim step in the tree stage
+-----------------------------------------
+
+After the builder and the slew mend, ``flow/clock_tree.tcl`` times every
+register on clk at slow and takes the median. A ``delaybuf`` or
+``clock_delay`` buffer above registers later than the median plus 18 ps
+comes out where its subtree's mean stays within the window without it. The
+top of a subtree that lies early takes ``BUFx2_ASAP7_75t_R`` delay
+buffers, about 22 ps each, and so do early registers that share a leaf
+with others inside the window. A late group below a slew repeater moves
+onto the repeater's input net where its slew stays within the mend limit.
+The cells above an SRAM's clock chain stay, since the chain is tuned to
+them. The step runs before the SRAMs are hung and again after the last
+slew mend. The port-register delays of release 1.1, which brought early
+port registers to the mean, are left out, since the trim does that for
+every register. The lend to vector_out's input side and the hoist of late
+port registers stay.
+
+Hold repair at its cause
+------------------------
+
+RC5's hold buffers were counted on its final database by the net each
+chain of buffers starts on. Scan links (a flop's QN straight to the next
+flop's SI) held 1,527 chains, and about 1,700 with those that also feed
+logic. Input ports held 233, and the rest were internal paths. On the
+tree of trial T7, before repair, 1,817 SI pins stood under the flow's
+15 ps margin, and only 429 of them under 0 ps: most scan links got a buffer
+for margin rather than for a miss.
+
+``flow/repair_hold.tcl`` now repairs every endpoint but the scan inputs to
+15 ps and the scan inputs to 10 ps, with the kit's ``HB*xp67_ASAP7_75t_R``
+hold cells freed for the repair (the platform bars every ``xp`` cell). No
+hold buffer goes where setup would keep less than 35 ps, except in a last
+pass for port inputs whose budgets leave room for neither, such as
+``vec_ready`` into ``u_vector_out``. The flow SDC gives every input an
+ideal edge for hold (``set_input_transition -min 0``) and sign-off's BUFx4
+for setup.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - clk spread at the tree stage, SS / FF (ps)
+     - latest port register after the mean, SS (ps)
+     - hold buffers after the tree's repair
+     - global route, setup / hold at SS, hold at FF (ps)
+   * - RC5
+     - release 1.1
+     - 157.0 / 98.1
+     - 40.8
+     - 4,262
+     - -6.7 / +16.3, +8.5
+   * - T7
+     - first trim (deepest cell first, subtree padding only), hold guard 35 ps
+     - 89.6 / 49.5
+     - 56.0
+     - 3,642
+     - +9.1 / -7.0, -15.7
+   * - T8
+     - trim with leaf padding and repeater lifts; hold repair with HB cells and a 10 ps scan-link margin
+     - 72.1 / 43.1
+     - 55.8
+     - 1,850
+     - +12.1 / -18.1, -26.5
+   * - T9
+     - T8's trim with the hoist whose guard compares with the tree before the first move
+     - (see below)
+     - 55.8 (hoist refused)
+     - not run
+     - not run
+
+The flow's timing reads both corners in one session with the flow SDC, so
+its setup figures include 30 ps of uncertainty and its hold figures are not
+sign-off's. In T7 and T8 the hold left at global route was all on paths
+from ``vec_ready`` into ``u_vector_out``: in T8, ``vec_valid`` had 31.1 ps
+of setup at SS and stood 26.5 ps short of hold at FF, with the setup guard
+refusing every buffer. Release 1.1 lent those registers up to 40 ps of
+later clock and repaired hold with no setup guard. Commit ``98b3309``
+brings the lend back after the trim, and ``ef1dd61`` lets the last hold
+pass spend setup down to 0 ps, as release 1.1 did.
+
+In T9 the hoist's push guard compared each move with the tree before the
+first move, as the review of release 1.1 asked. It refused the only move
+that brings four ``window_load`` skid registers from 55.8 ps late to the
+mean, because earlier moves had pushed 228 other port registers to
+27.7 ps, and sign-off allows 47.2 ps. Commit ``d3715ef`` compares with the
+tree before each move again, as in release 1.1, and the weakness stays
+listed.
