@@ -65,7 +65,7 @@ if { $variant eq "ideal" } {
   set_input_transition 0 [get_ports -filter "direction == input"]
 }
 read_parasitics $spef
-puts "input_hold: read [file tail $::env(INPUT_HOLD_SDC)], worst hold [format %.2f [sta::worst_slack_cmd min]]"
+puts [format "input_hold: read %s, worst hold %.2f ps" [file tail $::env(INPUT_HOLD_SDC)] [expr { [sta::worst_slack_cmd min] * 1e12 }]]
 
 # Report the worst hold of each port group
 set clocks {clk reg_clk test_clk}
