@@ -78,7 +78,7 @@ def run_session(session):
         "INPUT_HOLD_MODE": mode,
         "INPUT_HOLD_CORNER": corner,
         "INPUT_HOLD_VARIANT": variant,
-        "INPUT_HOLD_LIBERTY": "\n".join(liberty(corner)),
+        "INPUT_HOLD_LIBERTY": "\n".join(libraries[corner]),
         "INPUT_HOLD_ODB": str(Path(args.odb).resolve()),
         "INPUT_HOLD_SPEF": str(signoff / "parasitics" / f"{corner}.spef"),
         "INPUT_HOLD_SDC": str((Path(args.sdc_dir) / f"dieppe_{mode}.sdc").resolve()),
@@ -104,6 +104,7 @@ def run_session(session):
     return groups, None
 
 
+libraries = {corner: liberty(corner) for corner in corners}
 sessions = [(mode, corner, variant) for variant in VARIANTS for corner in corners for mode in modes]
 print(f"input_hold: {len(sessions)} sessions, {args.jobs} at once, logs in {out}", flush=True)
 

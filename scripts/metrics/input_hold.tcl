@@ -31,7 +31,7 @@ puts "input_hold: read [llength [[ord::get_db_block] getInsts]] instances and [f
 if { $variant eq "ideal" } {
   rename ::set_driving_cell ::constrained_driving_cell
   proc ::set_driving_cell { args } {
-    puts "input_hold: driving cell dropped: $args"
+    puts "input_hold: driving cell of [llength [lindex $args end]] ports dropped"
   }
   rename ::set_input_delay ::constrained_input_delay
   proc ::set_input_delay { args } {
