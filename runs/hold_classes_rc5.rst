@@ -111,7 +111,7 @@ Results
      - 10.4
      - 35.2
 
-Every buffer is tightest at FF. The script's summary::
+All buffers but one are tightest at FF. The script's summary::
 
   hold_buffers: class         buffers   func  shift  capture   skew SS   skew FF   crpr FF    hold
   hold_buffers: internal         1051    971     80        0     100.0      57.2      12.0    26.1
