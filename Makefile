@@ -209,7 +209,8 @@ signoff: $(RESULTS)/6_final.gds $(MACRO_LIBS) check-power-sources
 	tests/scan/run.sh $(RESULTS)/6_final.v $(RESULTS)/3_1_scan_chains.json || status=1; \
 	scripts/metrics/utilization.py $(RESULTS)/6_final.odb || status=1; \
 	scripts/metrics/vt_share.py $(RESULTS)/6_final.odb || status=1; \
-	scripts/metrics/hold_buffers.py $(RESULTS)/6_final.odb || status=1; \
+	scripts/metrics/hold_buffers.py $(RESULTS)/6_final.odb $(SIGNOFF_OUT) || status=1; \
+	python3 scripts/metrics/input_hold.py $(RESULTS)/6_final.odb $(SIGNOFF_OUT) --jobs 3 || status=1; \
 	python3 scripts/metrics/chain_balance.py $(RESULTS)/3_1_scan_chains.json || status=1; \
 	python3 scripts/metrics/clock_tree.py $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics || status=1; \
 	python3 scripts/ir/shift_ir.py $(RESULTS)/6_final.v $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics/SS.spef \
