@@ -51,13 +51,16 @@ port registers stay.
 Hold repair at its cause
 ------------------------
 
-RC5's hold buffers were counted on its final database by the net each
-chain of buffers starts on. Scan links (a flop's QN straight to the next
-flop's SI) held 1,527 chains, and about 1,700 with those that also feed
-logic. Input ports held 233, and the rest were internal paths. On the
-tree of trial T7, before repair, 1,817 SI pins stood under the flow's
-15 ps margin, and only 429 of them under 0 ps: most scan links got a buffer
-for margin rather than for a miss.
+``hold_classes_rc5.rst`` classes each of RC5's 4,501 hold buffers by the
+worst hold path through it: 2,536 on scan links (a flop's QN straight to
+the next flop's SI), 1,051 on internal paths, 888 on port inputs, 18 at
+SRAM inputs and 8 others. In 2,501 of the scan links the capturing flop
+was clocked later than the launching one, by a median of 80.5 ps at SS,
+which is the tree's skew. Through most buffers 20 to 50 ps of hold slack
+was left, so the repair's margin also cost buffers. On the tree of trial
+T7, before repair, 1,817 SI pins stood under the flow's 15 ps margin and
+only 429 of them under 0 ps. 106 of RC5's buffers sat on paths with under
+30 ps of setup at SS, six of them on the worst func setup path.
 
 ``flow/repair_hold.tcl`` now repairs every endpoint but the scan inputs to
 15 ps and the scan inputs to 10 ps, with the kit's ``HB*xp67_ASAP7_75t_R``
@@ -99,9 +102,9 @@ Trials
      - 1,850
      - +12.1 / -18.1, -26.5
    * - T9
-     - T8's trim with the hoist whose guard compares with the tree before the first move
-     - (see below)
-     - 55.8 (hoist refused)
+     - T8's tree with the hoist, whose guard compares with the tree before the first move
+     - 72.1 at SS before the hoist; stopped in the hoist
+     - 55.8 (no move kept in 10 of 14 groups)
      - not run
      - not run
 
