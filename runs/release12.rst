@@ -125,3 +125,36 @@ mean, because earlier moves had pushed 228 other port registers to
 27.7 ps, and sign-off allows 47.2 ps. Commit ``d3715ef`` compares with the
 tree before each move again, as in release 1.1, and the weakness stays
 listed.
+
+Run RC6: the tree met, hold repair stopped
+------------------------------------------
+
+RC6 was a clean ``make signoff`` of commit ``078ea16`` on 8 threads. Its
+placement equalled the trials' (the trim's first round read the same
+505.2 to 588.7 ps as T9). At the tree stage, on placement estimates, the
+clock-tree script read every judged clock within its limits:
+
+::
+
+   clock_tree: clk           func     slow     6844   531.7    510.8   560.2    49.4  75.0 ... PASS
+   clock_tree: clk           func     fast     6844   310.5    298.2   331.8    33.6  50.0 ... PASS
+   clock_tree: shift_clk0    shift    slow     1727   610.3    587.7   636.1    48.4  75.0 ... PASS
+   cts: slow port registers 685, earliest 20.8 ps before the mean, latest 27.6 ps after it
+
+The hoist kept the move of the four ``window_load`` skid registers from
+55.8 ps late to 12.1 ps early. The tree's repair then added 1,843 hold
+buffers (2.48% of cell area), but left ``u_vector_out.vec_data`` 14.0 ps
+short of hold at FF:
+
+::
+
+   [INFO RSZ-0046] Found 41 endpoints with hold violations.
+   repair: 1843 hold buffers, 187.8 um2, 2.48% of cell area
+   timing: fast setup     71.5 ps  hold    -14.0 ps
+
+Once ``HB*xp67`` is free, the repair takes the hold cell with the most
+delay, about 110 ps at SS for ``HB4xp67``, and the setup of the
+``vec_ready`` paths has no room for it even in the pass without a setup
+guard. Release 1.1 repaired those paths with plain buffers. RC6 was
+stopped during global route. Commit ``b9f6bea`` makes the last pass use
+plain buffers again.
