@@ -158,3 +158,20 @@ delay, about 110 ps at SS for ``HB4xp67``, and the setup of the
 guard. Release 1.1 repaired those paths with plain buffers. RC6 was
 stopped during global route. Commit ``b9f6bea`` makes the last pass use
 plain buffers again.
+
+Trial RC6b: RC6's database resumed with the fix
+-----------------------------------------------
+
+To see the fix before the clean run ended, RC6's build folder was brought
+to commit ``b9f6bea`` and ``make signoff`` resumed on 6 threads. The
+stage digests reran the tree's repair and every later stage from RC6's
+tree. It is not a clean run. After the tree's repair, hold stood at -0.9 ps
+at FF in the flow's view (from -14.0 ps); after global route, setup read
+-26.6 ps at SS in the flow's view, on ``vec_ready`` into
+``u_vector_out.vec_data``, and the ECO's func run, which times the mode
+constraints as sign-off does, read -20.1 ps before its swaps and +19.1 ps
+after 62 of them. Sign-off of RC6b passed every check but the record
+(the workload's power moved from 58.852 to 57.481 mW), with func setup
++19.2 ps at SS and hold at least +6.5 ps in every mode and corner. Its
+detailed routing ran on 6 threads, so RC7's figures below differ from it
+by a few tenths of a picosecond.
