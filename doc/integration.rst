@@ -5,22 +5,32 @@ The transcoder carries four refiners. Each one is a hard block named
 ``dieppe``, placed four times on the chip and delivered as the views that
 ``make handoff`` writes into ``build/handoff/``.
 
-Every figure below comes from run RC5, the release-candidate build. RC5 is
-a clean ``make signoff RUN=RC5 NUM_CORES=8`` of commit ``b48d68d`` with
-sign-off 1.6d, and the hand-off views were built in the same run from its
-own final database, as ``manifest.tsv`` records. The run ended with these
-lines:
+Every figure below comes from run RC7, the release candidate of release
+1.2. RC7 is a clean ``make signoff RUN=RC7 NUM_CORES=8`` of commit
+``b9f6bea`` with sign-off 1.6d, and the hand-off views were built in the
+same run from its own final database, as ``manifest.tsv`` records. The run
+ended with these lines:
 
 ::
 
-  SIGNOFF PASS dieppe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-  make: signoff passed
+  fail power_mw: 57.478, recorded as 58.852 (within 1.18)
+  SIGNOFF FAIL dieppe (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+  make: signoff failed
 
-The project's own checks passed in the same run: scan shift, chain
-balance, utilization, SLVT share, hold-buffer area, clock tree, shift IR
-and test-pin arrival. The block is signed off in RC5. What these checks
-leave unchecked, and which figures are estimates, is listed under
-`Estimates and unchecked items`_.
+Every check of sign-off passed except the record. It failed only because
+the workload power fell from the 58.852 mW recorded for release 1.1 to
+57.478 mW, more than the 2% that the record allows. The record run
+(``--record``) and the release run (``--release``) of RC7 are not covered
+by these notes, and the block is not signed off in RC7.
+
+Of the project's own checks, scan shift, chain balance, utilization, SLVT
+share, input hold, shift IR and test-pin arrival passed in the same run.
+The hold-buffer check passed on area (2.63% of cell area) and count (1,977
+buffers) but failed on 84 buffers that sit on paths with under 30 ps of
+setup slack at SS (see `Port budgets`_). The clock-tree check passed on
+slew and spread but failed on its bound of run RC5's clock arrivals (see
+`Clocks`_). What these checks leave unchecked, and which figures are
+estimates, is listed under `Estimates and unchecked items`_.
 
 
 Hand-off views
@@ -29,14 +39,16 @@ Hand-off views
 ``make handoff`` takes the final database folder (``RESULTS``) and the
 sign-off folder of the same run (``SIGNOFF_OUT``, by default
 ``build/signoff/full``) and names the run with ``RUN``. It ends by reading
-every view back and fails on any miss. The views described here were
-written again from run RC5's final database and sign-off folder by the
-hand-off scripts of commit ``324311e``, with::
+every view back and fails on any miss. ``make signoff`` runs it last, on
+the database and sign-off folder that it has just built. To write the
+views again from a finished run, use::
 
-  make handoff WORK_HOME=<RC5 flow folder> SIGNOFF_OUT=<RC5 sign-off folder> RUN=RC5 HANDOFF_THREADS=4
+  make handoff WORK_HOME=<flow folder> SIGNOFF_OUT=<sign-off folder> RUN=<run> HANDOFF_THREADS=4
 
-The read-back passed with 0 misses, and ``manifest.tsv`` lists 22 files,
-each with commit ``324311e57b3a`` and run RC5.
+The views described here were written by run RC7 itself, with the
+hand-off scripts of commit ``b9f6bea``. The read-back passed with 0
+misses, and ``manifest.tsv`` lists 22 files, each with commit
+``b9f6bea613b2`` and run RC7.
 
 .. list-table::
    :header-rows: 1
@@ -80,18 +92,19 @@ in func mode they are:
    * - corner
      - reference register of the ``clk`` port delays
    * - SS
-     - ``u_refiner.u_window_fetch.g_history[1].middle[12]``
+     - ``u_refiner.u_match_array.distance_next[45]``
    * - TT
-     - ``u_mbist.g_macro[6].misr[27]``
+     - ``u_refiner.u_window_fetch.g_read[0].bank_data[0][151]``
    * - FF
-     - ``u_refiner.u_seeder.vector_write_data[18]``
+     - ``u_refiner.u_window_fetch.g_history[0].newest[147]``
 
 Each file is written in an OpenROAD session with only its corner loaded,
 because with several corners loaded the helper picks one register for all
-of them. A file
-used at the wrong corner shifts every port path by the difference of the
-two registers' clock arrival. At FF the SS file reads func hold 2.9 ps
-short, -0.7 ps from ``win_tvalid`` against sign-off's +2.2 ps (run RC5).
+of them. A file used at the wrong corner shifts every port path by the
+difference of the two registers' clock arrival. Read at its own corner,
+each file of run RC7 gives sign-off's setup and hold exactly, func hold at
+FF included (+5.79 ps, see `Read-back`_). How far the SS file reads off at
+FF was not measured on RC7's views.
 
 The SDC files name only ports and leaf pins of the flat netlist, so you
 need neither the project's Tcl procedures nor sign-off's helper to read
@@ -124,7 +137,7 @@ propagated clocks, and recovery, removal and clock-gating checks. It
 checks that each file holds the derates, uncertainty and reference
 registers that sign-off read for that mode and corner, and fails where
 its worst setup or hold differs from sign-off's figure by more than 1 ps.
-In run RC5 every figure equals sign-off's to the 0.001 ps that sign-off
+In run RC7 every figure equals sign-off's to the 0.001 ps that sign-off
 records:
 
 .. list-table::
@@ -138,58 +151,58 @@ records:
      - hold, sign-off
    * - func
      - SS
-     - 7.19 ps
-     - 5.18 ps
-     - 7.19 ps
-     - 5.18 ps
+     - 19.31 ps
+     - 16.55 ps
+     - 19.31 ps
+     - 16.55 ps
    * - func
      - TT
-     - 103.41 ps
-     - 10.33 ps
-     - 103.41 ps
-     - 10.33 ps
+     - 90.29 ps
+     - 13.16 ps
+     - 90.29 ps
+     - 13.16 ps
    * - func
      - FF
-     - 136.90 ps
-     - 2.19 ps
-     - 136.90 ps
-     - 2.19 ps
+     - 124.82 ps
+     - 5.79 ps
+     - 124.82 ps
+     - 5.79 ps
    * - shift
      - SS
-     - 444.69 ps
-     - 21.19 ps
-     - 444.69 ps
-     - 21.19 ps
+     - 354.36 ps
+     - 16.55 ps
+     - 354.36 ps
+     - 16.55 ps
    * - shift
      - TT
-     - 722.57 ps
-     - 13.08 ps
-     - 722.57 ps
-     - 13.08 ps
+     - 687.81 ps
+     - 13.16 ps
+     - 687.81 ps
+     - 13.16 ps
    * - shift
      - FF
-     - 873.77 ps
-     - 2.03 ps
-     - 873.77 ps
-     - 2.03 ps
+     - 872.52 ps
+     - 5.79 ps
+     - 872.52 ps
+     - 5.79 ps
    * - capture
      - SS
-     - 444.69 ps
-     - 21.19 ps
-     - 444.69 ps
-     - 21.19 ps
+     - 354.36 ps
+     - 16.55 ps
+     - 354.36 ps
+     - 16.55 ps
    * - capture
      - TT
-     - 671.06 ps
-     - 13.08 ps
-     - 671.06 ps
-     - 13.08 ps
+     - 636.28 ps
+     - 13.16 ps
+     - 636.28 ps
+     - 13.16 ps
    * - capture
      - FF
-     - 701.20 ps
-     - 2.03 ps
-     - 701.20 ps
-     - 2.03 ps
+     - 676.12 ps
+     - 5.79 ps
+     - 676.12 ps
+     - 5.79 ps
 
 ``make handoff-test`` shows that the read-back catches bad views. On a
 finished hand-off, with the same ``SIGNOFF_OUT``, it reads func at FF back
@@ -198,24 +211,8 @@ derates taken out of the FF file, and against a sign-off folder whose FF
 hold figure is moved by 2 ps and whose TT extraction differs. It passes
 only if the first read-back passes and each of the others fails on the
 fault that it holds. It takes about two minutes on 4 threads, and
-``make handoff`` does not run it. On the views of run RC5 it passed:
-
-.. list-table::
-   :header-rows: 1
-
-   * - input
-     - read-back of func at FF
-   * - views as written
-     - setup +136.90 ps, hold +2.19 ps, PASS
-   * - SS file in place of the FF one
-     - hold -0.73 ps against +2.19 ps, and the SS reference registers of
-       ``clk`` and ``reg_clk``, FAIL
-   * - FF file without ``set_timing_derate``
-     - setup +146.11 ps and hold +16.27 ps against +136.90 and +2.19 ps,
-       and the missing derates, FAIL
-   * - FF hold figure moved to +4.19 ps, TT extraction replaced
-     - hold +2.19 ps against +4.19 ps, and ``spef/dieppe.spef`` differs
-       from the TT extraction, FAIL
+neither ``make handoff`` nor ``make signoff`` runs it. It was not run on
+the views of run RC7, so these notes give no figures of it.
 
 
 Timing models
@@ -230,8 +227,10 @@ func SDC, since a session with several corners gives the fast model the
 slow corner's clock latency.
 
 Sign-off drives the inputs with a BUFx4 and a minimum input delay of 0.
-In run RC5 hold passes in every mode at every corner. The table gives the
-smallest margin of each, most of them on paths from input ports:
+In run RC7 hold passes in every mode at every corner. The table gives the
+smallest margin at each corner. It is the same in all three modes and lies
+on a scan link inside the block, from one flip-flop's QN to the next one's
+SI:
 
 .. list-table::
    :header-rows: 1
@@ -241,47 +240,53 @@ smallest margin of each, most of them on paths from input ports:
      - smallest hold slack
      - from
      - to
-   * - func
+   * - func, shift and capture
      - SS
-     - +5.2 ps
-     - ``scan_in[14]``
-     - SI of ``u_refiner.u_interpolator.lower[3][5]``, first of chain 14
-   * - func
+     - +16.6 ps
+     - ``u_refiner.u_window_fetch.g_vertical[0].g_pixel[4].u_select/value[2]``
+     - SI of ``u_refiner.u_window_fetch.g_history[0].middle[40]``
+   * - func, shift and capture
      - TT
-     - +10.3 ps
-     - ``vec_ready``
-     - D of ``u_vector_out.vec_data[18]``
-   * - func
+     - +13.2 ps
+     - ``u_refiner.u_window_fetch.g_vertical[0].g_pixel[4].u_select/value[2]``
+     - SI of ``u_refiner.u_window_fetch.g_history[0].middle[40]``
+   * - func, shift and capture
      - FF
-     - +2.2 ps
-     - ``win_tvalid``
-     - D of ``u_window_load.accept_position[0]``
-   * - shift and capture
-     - SS
-     - +21.2 ps
-     - ``u_refiner.u_interpolator.upper[7][5]``
-     - SI of ``u_refiner.u_window_fetch.g_history[1].middle[57]``
-   * - shift and capture
-     - TT
-     - +13.1 ps
-     - ``reg_addr[7]``
-     - D of ``u_reg_port.held_address[7]``
-   * - shift and capture
-     - FF
-     - +2.0 ps
-     - ``reg_wdata[1]``
-     - D of ``u_reg_port.held_data[1]``
+     - +5.8 ps
+     - ``u_refiner.u_window_fetch.projection_previous[53]``
+     - SI of ``u_refiner.u_match_array.u_previous_tree.total[0]``
 
-In func mode ``scan_en`` is 0 and every scan flip-flop takes D, so the
-``scan_in`` path carries no data there. The FF model carries each input
-path as the hold constraint of its port against ``clk``, so your timing
-with the model shows whether your drivers and routes cover them. The model
-sessions read their corner's func SDC without drivers and with ideal edges
-at the clock ports. In run RC5 they read the worst hold as -1.0 ps at SS
-from ``scan_in[14]`` to the first flip-flop of chain 14, +6.7 ps at TT and
-+0.1 ps at FF, both to D of ``u_seed_load.accepted_count[0]``. They read
-the worst setup as +7.2 ps at SS, +110.2 ps at TT and +141.7 ps at FF.
-Internal paths are not part of the models, and sign-off's internal figures
+In func mode ``scan_en`` is 0 and every scan flip-flop takes D, so these
+SI paths carry no data there. Paths from the input ports keep more. The
+project's input-hold script (``scripts/metrics/input_hold.py``) times
+every input group in every mode and corner, once with sign-off's
+constraints and once with ideal input edges (no driving cell, no input
+transition and a minimum input delay of 0). In run RC7 its smallest
+figures were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - inputs
+     - constrained
+     - ideal
+   * - ``reg_*`` in shift and capture, FF
+     - +8.0 ps
+     - +5.5 ps
+   * - ``vec_ready`` in func, FF
+     - +10.4 ps
+     - +9.1 ps
+
+The FF model carries each input path as the hold constraint of its port
+against ``clk``, so your timing with the model shows whether your drivers
+and routes cover them. The model sessions read their corner's func SDC
+without drivers and with ideal edges at the clock ports. In run RC7 they
+read the worst hold as +16.6 ps at SS, +13.2 ps at TT and +5.8 ps at FF,
+on the same scan links as sign-off. They read the worst setup as +24.8 ps
+at SS, to D of ``u_refiner.u_window_fetch.g_history[1].newest[77]``, and
+as +97.1 ps at TT and +129.6 ps at FF, both on the reset gating from
+``rst_n`` to ``vec_valid``, which is bounded to 330.2 ps. Internal paths
+are not part of the models themselves, and sign-off's internal figures
 stand.
 
 
@@ -289,9 +294,9 @@ Placement on the chip
 ---------------------
 
 The outline is 260.98 x 164.70 um (42,984 um2), landscape, with the core
-(256.66 x 160.38 um) 2.16 um inside it on every side (run RC5). Every
+(256.66 x 160.38 um) 2.16 um inside it on every side (run RC7). Every
 signal pin lies on the outline. The north edge has none. The spans below
-are pin centres in ``dieppe.lef`` of run RC5.
+are pin centres in ``dieppe.lef`` of run RC7.
 
 .. list-table::
    :header-rows: 1
@@ -383,22 +388,22 @@ the chip must be shared between your level and the block.
      - worst VSS drop at 1.25 x
      - run
    * - func (workload, four channels)
-     - 58.85 mW, of which 41.70 mW in the 13 macros
-     - 9.73 mV (1.54%) at a clock buffer of window macro 2, (67.9, 162.3)
+     - 57.48 mW, of which 41.70 mW in the 13 macros
+     - 9.68 mV (1.54%) at a clock buffer of window macro 2, (67.9, 162.3)
        um
-     - 10.01 mV (1.59%) at a clock buffer of window macro 0, (20.5,
+     - 9.96 mV (1.58%) at a clock buffer of window macro 0, (20.5,
        162.0) um
-     - RC5
+     - RC7
    * - shift, random fill on all 16 chains
-     - 46.97 mW, of which 41.50 mW in the 13 macros
-     - 7.67 mV (1.22%) at stripe macro 8, (250.4, 141.5) um
-     - 7.97 mV (1.27%) at window macro 0, (10.5, 120.2) um
-     - RC5
+     - 46.29 mW, of which 41.50 mW in the 13 macros
+     - 7.58 mV (1.20%) at stripe macro 8, (250.4, 141.5) um
+     - 7.86 mV (1.25%) at window macro 0, (10.5, 120.2) um
+     - RC7
 
 The functional drop was solved at the workload's power and scaled by 1.25.
 The shift drop was solved at the shift power and scaled to 1.25 times the
 larger of the two, which is the functional power. Both rows therefore
-stand at the same 73.57 mW, and the functional current pattern gives the
+stand at the same 71.85 mW, and the functional current pattern gives the
 larger drop on both rails. Both reports give the power, the scale, the
 worst drop of each rail with its place, and the limit.
 
@@ -433,9 +438,10 @@ only.
 Each port's delay is counted from the mean arrival of its clock at the
 block's registers, and the Liberty models carry these latencies in their
 arcs. The table gives that mean from sign-off, and the earliest and latest
-clock pin at SS from ``scripts/metrics/clock_tree.py``, both in func mode
-of run RC5. The earliest pin of ``clk`` is the clock pin of window macro 7,
-because the macro clock pins join the tree early by design.
+flip-flop clock pin at SS from ``scripts/metrics/clock_tree.py``, both in
+func mode of run RC7. The 13 SRAM clock pins are left out of the table,
+because they join the tree of ``clk`` early by design. At SS they lead the
+mean by 20.0 to 81.9 ps, and window macro 7 leads most.
 
 .. list-table::
    :header-rows: 1
@@ -446,19 +452,19 @@ because the macro clock pins join the tree early by design.
      - at FF
      - earliest and latest at SS
    * - ``clk``
-     - 508.8 ps
-     - 375.2 ps
-     - 299.2 ps
-     - 389.8 and 662.4 ps (6,857 clock pins)
+     - 499.5 ps
+     - 367.9 ps
+     - 292.9 ps
+     - 470.5 and 545.2 ps (6,844 flip-flops)
    * - ``reg_clk``
-     - 482.6 ps
-     - 354.4 ps
-     - 279.4 ps
-     - 449.6 and 516.9 ps (68 clock pins)
+     - 482.4 ps
+     - 354.2 ps
+     - 279.3 ps
+     - 463.0 and 484.1 ps (68 flip-flops)
 
 The registers that meet a port must stand close to that mean, because the
-port budgets count from it. Sign-off measured the latest of them against
-the mean in func mode of run RC5:
+port budgets count from it. Sign-off measured the one farthest from the
+mean, early or late, in func mode of run RC7:
 
 .. list-table::
    :header-rows: 1
@@ -468,30 +474,36 @@ the mean in func mode of run RC5:
      - at TT
      - at FF
      - limit
-     - latest port register
+     - farthest port register
    * - ``clk`` (624 port registers)
-     - 35.8 ps
-     - 24.0 ps
-     - 18.3 ps
+     - 29.0 ps
+     - 21.1 ps
+     - 18.6 ps
      - 47.2 ps
-     - ``u_vector_out.vec_data[2]`` at SS and TT,
-       ``u_refiner.u_interpolator.lower[3][5]`` at FF
+     - ``u_window_load.skid_data[36]``, early, at SS and TT,
+       ``u_clock_reset.u_east_reset_sync/stage2``, late, at FF
    * - ``reg_clk`` (61 port registers)
-     - 4.5 ps
-     - 4.7 ps
-     - 4.7 ps
+     - 19.4 ps
+     - 12.8 ps
+     - 9.0 ps
      - 200 ps
-     - ``u_clock_reset.u_reg_reset_sync.stage2``
+     - ``u_clock_reset.u_reg_reset_sync.stage2``, early
 
-In shift and capture the largest figure is 53.7 ps at SS, on the two
-phase-counter registers of ``test_clk``, against a limit of 125 ps.
+In shift and capture the largest figure is 69.3 ps at SS, on the
+phase-counter register ``u_clock_reset.phase[1]`` of ``test_clk``, against
+a limit of 125 ps.
 
-Sign-off reads the slew at every register clock pin at TT, and in run RC5
-the worst is 43.9 ps, at ``u_mbist.g_macro[8].misr[28]``. The project's own
+Sign-off reads the slew at every register clock pin at TT, and in run RC7
+the worst is 44.3 ps, at ``u_mbist.g_macro[8].misr[23]``. The project's own
 clock-tree check reads every pin of the tree in every mode. Its worst
-clock-path slew is 58.8 ps at SS, 54.7 ps at TT and 53.9 ps at FF, on the
+clock-path slew is 59.2 ps at SS, 55.0 ps at TT and 54.2 ps at FF, on the
 tree of ``clk`` in func mode and of phase 2 in shift and capture. The limit
-is 60 ps.
+is 60 ps. The same check holds each clock's mean and latest flip-flop
+arrival to those of run RC5, and in run RC7 it failed there. Phase 3
+(``shift_clk3`` and ``capture_clk3``) arrives on average 4.7 ps later than
+in RC5 at SS, 2.5 ps at TT and 1.1 ps at FF, and the registers of
+``test_clk`` up to 0.5 ps later. Every spread and slew of the check
+passed.
 
 In shift mode each refiner divides ``test_clk`` into four phase clocks of
 10 ns that rise 2.5 ns apart. Count the rising edges of ``test_clk`` as
@@ -500,7 +512,7 @@ edges with n mod 4 = p and clocks chains p, p + 4, p + 8 and p + 12. All
 four refiners on the chip share ``test_clk`` and ``scan_en``, so phase p of
 every refiner shifts on the same edge. The stagger spreads the shift
 current over four edges. Each edge moves one phase of each refiner, 1,725
-of its 6,900 scan flip-flops (run RC5), so 6,900 on the chip instead of all
+of its 6,900 scan flip-flops (run RC7), so 6,900 on the chip instead of all
 27,600 at once. The register domain shifts on phase 3. In capture mode
 every phase gate is open and every flip-flop is clocked by each
 ``test_clk`` edge.
@@ -520,23 +532,23 @@ the extracted parasitics and 5% late derate:
      - run
    * - ``scan_en``
      - SE of the 6,900 scan flip-flops
-     - 642.2 ps
-     - RC5
+     - 829.8 ps
+     - RC7
    * - ``test_mode``
      - SE of the 44 unit clock gates
-     - 391.0 ps
-     - RC5
+     - 597.5 ps
+     - RC7
    * - ``test_mode``
      - the 3 select inputs of the two root multiplexers
-     - 308.8 ps
-     - RC5
+     - 511.2 ps
+     - RC7
    * - ``scan_en`` and ``test_mode``
      - ENA of the five phase gates
-     - 521.4 ps
-     - RC5
+     - 649.5 ps
+     - RC7
 
 Your route from the tester's pins to each refiner's ``scan_en`` and
-``test_mode`` ports must therefore stay under 9.3 ns, so that both settle
+``test_mode`` ports must therefore stay under 9.1 ns, so that both settle
 inside the stop.
 
 
@@ -576,7 +588,7 @@ Each port's external delay is a share of the clock that times it in that
 mode, counted from the mean clock arrival at the block's registers. In
 shift and capture a port takes the phase clock of its registers, or
 ``test_clk`` where its registers lie on several phases. The table gives
-the largest delay that you may use outside the block in run RC5's flat SDC
+the largest delay that you may use outside the block in run RC7's flat SDC
 files, which hold the exact figure of each port.
 
 .. list-table::
@@ -625,12 +637,16 @@ files, which hold the exact figure of each port.
      - 1,000 ps of ``test_clk``
      - 1,000 ps of ``test_clk``
 
-The vector link leaves only 330 ps inside the block. In run RC5 the path
-from ``vec_ready`` to D of ``u_vector_out.vec_data[19]`` meets setup at SS
-by 34.1 ps. Its delay inside the block was not measured in RC5. The
-smallest setup slack of the block, 7.2 ps at SS, is on an internal path of
-``window_fetch``. The motion estimator lies across the die, and your route
-of the vector link must stay within its 613 ps each way.
+The vector link leaves only 330 ps inside the block. In run RC7 the path
+from ``vec_ready`` to D of ``u_vector_out.vec_data[15]`` has the smallest
+setup slack of the block, 19.3 ps at SS. In sign-off's report it takes
+197.7 ps at SS from the port to D, through the ready buffer tree and the
+data select. Four of its buffers were added for hold: one at the port, the
+delay buffer of the ready select and two ahead of D. The project's
+hold-buffer check fails on any hold buffer on a path with under 30 ps of
+setup slack at SS, and in run RC7 it failed on 84 of them, these four
+included. The motion estimator lies across the die, and your route of the
+vector link must stay within its 613 ps each way.
 
 
 Start-up
@@ -651,7 +667,7 @@ Memory BIST
 -----------
 
 The BIST runs March C- on all 13 macros at once, at speed on ``clk`` in
-func mode, and takes about 2,560 core cycles (2.4 us) in run RC5's
+func mode, and takes about 2,560 core cycles (2.4 us) in run RC7's
 testbench.
 
 1. After a core reset and before any traffic, write 1 to ``BIST_CONTROL``
@@ -686,7 +702,7 @@ testbench.
 
 The signatures come from the reference model (``model/dieppe_model.py
 bist``). The testbench's ``bist`` run passed with them on the final netlist
-in run RC5, from each of its four start states (``seed1``, ``seed2``,
+in run RC7, from each of its four start states (``seed1``, ``seed2``,
 ``seed3`` and ``ones``).
 
 
@@ -694,7 +710,7 @@ Scan test
 ---------
 
 The block has 16 chains of SDFHx1 flip-flops, 6,900 in all, stitched by
-placement. In run RC5 twelve chains hold 431 flip-flops and four hold 432
+placement. In run RC7 twelve chains hold 431 flip-flops and four hold 432
 (chains 7, 8, 9 and 14). Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` on
 phase c mod 4. Each flip-flop passes its inverted output to the next, so a
 chain of odd length gives the complement of what entered it.
@@ -725,7 +741,7 @@ To leave test, stop ``test_clk`` low, set ``scan_en`` and ``test_mode`` to
 Estimates and unchecked items
 -----------------------------
 
-These figures of run RC5 rest on models or samples, and you should treat
+These figures of run RC7 rest on models or samples, and you should treat
 them as estimates:
 
 * Paths through the 13 SRAM macros are timed on the kit's typical-only
@@ -736,7 +752,7 @@ them as estimates:
   so glitch power is left out.
 * Wires take the same RC at every corner, because one set of RC rules
   serves SS, TT and FF.
-* DRC ran on 92 of the block's 459 windows, and 72,762 markers in 18 rules
+* DRC ran on 92 of the block's 459 windows, and 73,006 markers in 18 rules
   that stock blocks break too were not judged.
 * ASAP7 has no LVS deck. LVS traced the GDS's metal and vias to the cells'
   pins and extracted no device.
