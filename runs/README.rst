@@ -429,3 +429,72 @@ reported before the clock tree. Areas are standard cells without macros
      - 0
      - 0
      - `closure_rc4.rst`, `release.rst`
+   * - T7
+     - b48d68d's placement, first trim of the clock tree, hold guard 35 ps
+     - tree stage, repair, global route (trial)
+     - not read
+     - not read
+     - +9.1 (flow SDC)
+     - not read
+     - -15.7 (FF, vec_ready into u_vector_out)
+     - 0
+     - not read
+     - `release12.rst`
+   * - T8
+     - b48d68d's placement, trim with leaf pads and repeater lifts, hold repair with HB cells
+     - tree stage, repair, global route (trial); 1,949 hold buffers
+     - not read
+     - not read
+     - +12.1 (flow SDC)
+     - not read
+     - -26.5 (FF, vec_ready into u_vector_out)
+     - 0
+     - not read
+     - `release12.rst`
+   * - T9
+     - T8's tree with the hoist's push guard against the tree before the first move
+     - tree stage, stopped in the hoist (trial)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - `release12.rst`
+   * - RC6
+     - 078ea16, clean checkout, make signoff, 8 threads
+     - stopped in global route; clk spread 49.4 / 33.6 ps at the tree stage; 1,843 hold buffers
+     - not read
+     - not read
+     - -26.9 (flow SDC, after the tree's repair)
+     - not read
+     - -14.0 (FF, vec_data)
+     - not read
+     - not read
+     - `release12.rst`
+   * - RC6b
+     - RC6's tree resumed at b9f6bea, 6 threads (not a clean run)
+     - whole flow from the tree's repair, sign-off, own scripts and hand-off;
+       SIGNOFF FAIL on the record only
+     - 55,253
+     - 7,616
+     - +19.2 (func)
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - `release12.rst`
+   * - RC7
+     - b9f6bea, clean checkout, make signoff, 8 threads
+     - whole flow, ECO for each mode, Vt recovery, sign-off, own scripts and
+       hand-off; SIGNOFF FAIL on the record only, then SIGNOFF PASS under
+       `--record` and `--release`
+     - 55,253
+     - 7,616
+     - +19.3 (func)
+     - 0
+     - +5.8 (FF, scan link)
+     - 0
+     - 0
+     - `release12.rst`

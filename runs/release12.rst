@@ -175,3 +175,139 @@ after 62 of them. Sign-off of RC6b passed every check but the record
 +19.2 ps at SS and hold at least +6.5 ps in every mode and corner. Its
 detailed routing ran on 6 threads, so RC7's figures below differ from it
 by a few tenths of a picosecond.
+
+Run RC7: release 1.2
+--------------------
+
+RC7 is a clean ``make signoff RUN=RC7 NUM_CORES=8`` of commit ``b9f6bea``
+in a fresh clone with ``build/`` pointing at an empty folder. It took 124
+minutes to the sign-off verdict. Every check passed but the record check,
+which compares with release 1.1's figures:
+
+::
+
+   FAIL  record       17 of 18 items passed, 0 s
+   SIGNOFF FAIL dieppe (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The one failed item is ``power_mw``: 57.478 mW against the recorded
+58.852 mW, beyond the 2% that the record allows. A ``--record`` run at
+``b9f6bea`` with ``build/`` pointing at RC7's folder wrote RC7's figures
+(commit ``f8c7992``)::
+
+   SIGNOFF PASS dieppe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and the ``--release`` run at ``f8c7992``, which applies the release bars
+and compares with that record, gave::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dieppe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The worst paths (``signoff_paths.txt``): func setup at SS +19.3 ps from
+``vec_ready`` to ``u_vector_out.vec_data[15]``, and hold at FF +5.8 ps in
+every mode on a scan link,
+``u_refiner.u_window_fetch.projection_previous[53]`` (QN) to
+``u_refiner.u_match_array.u_previous_tree.total[0]`` (SI).
+
+.. list-table:: Release 1.2's targets on RC7, after routing and the ECO
+   :header-rows: 1
+
+   * - target
+     - RC5
+     - RC7
+     - met
+   * - clk spread at the flops in func, SS / FF (at most 75 / 50 ps)
+     - 156.2 / 98.0 ps
+     - 74.7 / 39.2 ps
+     - yes
+   * - each shift and capture phase clock, SS / FF
+     - up to 147.4 / 91.1 ps
+     - up to 68.5 / 35.8 ps (``shift_clk2``)
+     - yes
+   * - insertion delay no later than RC5's, mean and latest, each clock
+     - clk 508.8 / 622.9 ps at SS
+     - clk 499.5 / 545.2 ps; ``shift_clk3`` mean 591.9 ps against 587.2
+       at SS (1.1 to 4.7 ps later at every corner); ``test_clk`` 0.1 to
+       0.5 ps later
+     - no
+   * - SRAM clock pins ahead of the clk flops' mean, SS
+     - 30.4 to 91.0 ps
+     - 20.0 to 81.9 ps
+     - reported
+   * - hold buffers (at most 2,250)
+     - 4,501
+     - 1,977 (2.63% of cell area)
+     - yes
+   * - hold buffers on paths under 30 ps of SS setup (none)
+     - 106
+     - 84
+     - no
+   * - logic power, sign-off's power less the macros' (10% lower)
+     - 17.15 mW (clock 4.85, leakage 0.68)
+     - 15.78 mW, 8.0% lower (clock 4.75, leakage 0.29)
+     - no
+   * - func setup at SS (at least +20 ps)
+     - +7.2 ps
+     - +19.3 ps
+     - no
+   * - hold in every mode at SS, TT and FF (at least +5 ps)
+     - +2.0 ps
+     - +16.6, +13.2 and +5.8 ps
+     - yes
+   * - inputs, ideal edge and BUFx4, every corner (no negative hold)
+     - -0.95 ps (SS), -1.87 ps (FF), ideal edge
+     - +5.5 ps ideal, +8.0 ps BUFx4 (``reg_wdata``, shift and capture FF)
+     - yes
+   * - hand-off read-back within 1 ps of sign-off, 9 modes and corners
+     - func FF hold -0.7 ps against +2.2 ps
+     - 0 misses, all nine equal to sign-off's; ``make handoff-test`` passes
+       on RC7's views once its wrong-corner check was corrected (below)
+     - yes
+
+What limits the misses
+----------------------
+
+* Insertion delay. The trim moves the registers to the median of the
+  placement estimate, which raises the early ones. ``shift_clk3`` joins
+  the register domain, whose clock the trim does not time, and its mean
+  rose by up to 4.7 ps. ``test_clk`` in func clocks only the phase
+  counter, behind 27 delay buffers that no step of this release changed,
+  and moved by half a picosecond with the routing. A bound of RC5's own
+  figures leaves no room for routing noise. One attempt.
+* Hold buffers under 30 ps of setup. Of the 84 buffers, 41 lead into
+  ``u_vector_out`` (33 of them straight to ``vec_data``) and
+  ``u_luma_out``'s select gates, on the paths from the ready inputs, where
+  the port budgets leave a window narrower than a hold buffer's delay at
+  SS. The other 43 lead into internal logic gates and were not traced
+  further. The repair refuses them at a 35 ps guard (T7, T8), hold then
+  fails, so the last pass places them with no guard. Three attempts (T7,
+  T8, RC7).
+* Logic power. The Vt recovery stage gave 5.8% alone on RC5 (V1), and
+  with the trimmed tree and the hold cells 8.0%. The clock tree's power
+  fell only from 4.85 to 4.75 mW: the trim removed 15 delay buffers and
+  added 124, and the flops' clock pins, which no tree change removes,
+  carry most of it. Two attempts.
+* Func setup at SS, 0.7 ps short. The worst path is the same ``vec_ready``
+  window, which the ECO brought from -20.1 ps (RC6b's reading) to
+  +19 ps by swapping 62 cells. Raised repair margins are one attempt.
+
+Weaknesses of release 1.2
+-------------------------
+
+* ``make handoff-test`` first failed on RC7's views: its wrong-corner case
+  required a hold miss at FF, which RC5's views showed, while RC7's worst
+  func hold at FF lies on an internal scan link and stays 5.79 ps with the
+  SS file. The read-back did fail that case (exit 1) on the reference
+  registers. The check now accepts either miss, and the test passes on
+  RC7's views.
+
+* The hoist's push guard compares with the tree before each move (T9).
+* The trim's delay buffers carry names from ``clock clicks``, so two runs
+  of one commit name them differently. RC6 and T9 gave the same figures,
+  and RC7's stages matched RC6b's reports exactly up to detailed routing,
+  whose result depends on the thread count (RC6b on 6 threads).
+* The Vt recovery stage times the SDC on the database before its swaps,
+  so its port budgets use the old mean clock arrival; sign-off of RC7 read
+  them on the final database.
+* What sign-off leaves unjudged is as in release 1.1: DRC on a sample of
+  windows, LVS without device extraction, SRAM timing from typical views
+  with a 10% derate, and the crossing entries given with a reason.

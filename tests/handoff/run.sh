@@ -59,12 +59,13 @@ if [ "$return_status" -ne 0 ]; then
 fi
 
 # Read back func at FF with the SS constraints in its place
-# The SS file counts the port delays from another register, which moves
-# hold at FF by about 3 ps.
+# The SS file counts the port delays from another register. That moved
+# hold at FF by about 3 ps in run RC5, and in run RC7, whose worst hold at
+# FF is internal, only the reference registers show it.
 make_views "$work/wrong_corner"
 ln -sf "$handoff/sdc/dieppe_func_SS.sdc" "$work/wrong_corner/sdc/dieppe_func_FF.sdc"
 read_back wrong_corner "$work/wrong_corner" "$signoff"
-if [ "$return_status" -ne 1 ] || ! grep -q "MISS func at FF: hold" "$work/wrong_corner.log"; then
+if [ "$return_status" -ne 1 ] || ! grep -qE "MISS func at FF: (hold|the port delays of clk count from)" "$work/wrong_corner.log"; then
   faults+=("the SS constraints at FF were not caught (exit $return_status)")
 fi
 

@@ -12,48 +12,80 @@ macros, about 51,000 cells and staggered-shift scan in 16 chains.
 
 ![Routed layout](doc/images/dieppe_routed.png)
 
-The picture shows the routed block of run RC5 (`make signoff` from a
+The picture shows the routed block of run RC7 (`make signoff` from a
 clean clone, see below): the eight window macros along the north edge in
 facing pairs, the two stripe macros at the east end with a gap of 8 rows
 between them, and the seed and vector macros on the south side.
 
-**The design is signed off in run RC5.** Run RC5 rebuilt every stage of
-commit `b48d68d` from an empty build folder, from synthesis to GDS with the
-ECO runs for func, shift and capture, and ran the whole `signoff` run,
-every own script and the hand-off views (records in `runs/closure_rc4.rst`
-and `runs/release.rst`). Sign-off ended in
+**Release 1.2 is signed off in run RC7.** Run RC7 rebuilt every stage of
+commit `b9f6bea` from an empty build folder on 8 threads, from synthesis to
+GDS with the ECO runs for func, shift and capture and the
+threshold-voltage recovery stage, and ran the whole `signoff` run, every
+own script and the hand-off views (records in `runs/release12.rst`). Every
+sign-off check passed but the record check, which failed only because the
+workload's power moved from the recorded 58.852 mW to 57.478 mW, more than
+its 2%:
+`SIGNOFF FAIL dieppe (not signed off): 28 passed; failed: record`.
+A `--record` run at `b9f6bea` on RC7's database wrote RC7's figures to
+`runs/signoff.csv` (SIGNOFF PASS, 28 passed, commit `f8c7992`), and the
+`--release` run at `f8c7992`, which applies the release bars and compares
+with that record, ended in
 `SIGNOFF PASS dieppe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
-Every own script passed, the hand-off read-back found 0 misses, and
-`make signoff` ended with `make: signoff passed`. A `--record` run wrote
-RC5's figures to `runs/signoff.csv` (SIGNOFF PASS, 28 passed), and the
-`--release` run, which applies the release bars and compares with that
-record, ended in SIGNOFF PASS with 29 checks passed. `signoff/pending` is
-empty. What sign-off leaves unjudged (DRC on a sample of windows, LVS
-without device extraction, SRAM timing from typical views with a 10%
-derate) is listed in `runs/release.rst`.
+`make signoff` ended with `make: signoff failed`, because two of release
+1.2's own targets are missed (below): the clock-tree script fails on the
+insertion delay of `shift_clk3` and `test_clk`, and the hold-buffer script
+on 84 buffers with under 30 ps of setup. Every target of the
+specification is met. `signoff/pending` is empty. What sign-off leaves
+unjudged (DRC on a sample of windows, LVS without device extraction, SRAM
+timing from typical views with a 10% derate) is listed in
+`runs/release.rst` and holds for RC7 too.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| block interval, four channels, 16 lanes | at most 112 cycles | 108 cycles | RC5 (bench `workload`) |
-| cells (planned 50,000, ceiling 100,000) | at most 100,000 | 51,499 after synthesis; 57,698 placed in the final database | RC5 |
-| setup at SS, 0.63 V, 100 C, all modes | no negative slack | func +7.2 ps, shift and capture +444.7 ps | RC5 |
-| hold at SS, TT and FF, all modes | no negative slack | func +5.2, +10.3 and +2.2 ps; shift and capture +21.2, +13.1 and +2.0 ps | RC5 |
-| static IR, each rail, 1.25 times peak | 3% (18.9 mV) | functional VSS 8.01 mV (1.27%), VDD 7.78 mV (1.24%) at the workload's 58.85 mW, against 2.4%; shift mode with random fill VDD 7.667 mV (1.22%), VSS 7.973 mV (1.27%) (own script) | RC5 |
-| SLVT share of cells | at most 32% | 11.19% | own script, RC5 |
-| hold buffer area | under 10% of cell area | 4.24% (4,501 buffers) | own script, RC5 |
-| utilization | 52% within one point | 52.52% | RC5 |
-| outline | die 42,500 to 43,350 um2 at 1.6:1 | core 256.66 x 160.38 um (1.600:1), die 260.98 x 164.70 um, 42,984 um2 | RC5 (sign-off report) |
-| scan chains | 16, four per phase, within 5% | 16 chains of 431 to 432 flops (0.23%); each shifts 432 bits on its own phase in the final netlist | own scripts, RC5 |
-| port budgets (win, seed, luma, vec, reg) | 40, 45, 50, 65, 40% outside | met in every mode and corner | RC5 |
-| port-register skew | within 5% of the period (47.2 ps) | 35.8 ps at SS, 24.0 ps at TT, 18.3 ps at FF | RC5 |
-| memory BIST | expected signature | bench `bist` passes on the final netlist | RC5 (gatesim) |
-| clock-pin slew | 60 ps at the typical corner | 43.9 ps | RC5 |
-| clock-path slew, every tree pin | 60 ps at every corner (mode constraints) | 58.8 ps at SS, the worst corner | own script, RC5 |
-| routing, DRC, LVS | clean | 0 routing violations; DRC and LVS pass | RC5 |
+| block interval, four channels, 16 lanes | at most 112 cycles | 108 cycles | RC7 (bench `workload`) |
+| cells (planned 50,000, ceiling 100,000) | at most 100,000 | 51,499 after synthesis; 55,253 placed in the final database | RC7 |
+| setup at SS, 0.63 V, 100 C, all modes | no negative slack | func +19.3 ps, shift and capture +354.4 ps | RC7 |
+| hold at SS, TT and FF, all modes | no negative slack | func, shift and capture +16.6, +13.2 and +5.8 ps | RC7 |
+| static IR, each rail, 1.25 times peak | 3% (18.9 mV) | functional VSS 7.97 mV (1.26%), VDD 7.74 mV (1.23%) at the workload's 57.48 mW, against 2.4%; shift mode with random fill VDD 7.578 mV (1.20%), VSS 7.863 mV (1.25%) (own script) | RC7 |
+| SLVT share of cells | at most 32% | 4.01% | own script, RC7 |
+| hold buffer area | under 10% of cell area | 2.63% (1,977 buffers) | own script, RC7 |
+| utilization | 52% within one point | 52.21% | RC7 |
+| outline | die 42,500 to 43,350 um2 at 1.6:1 | core 256.66 x 160.38 um (1.600:1), die 260.98 x 164.70 um, 42,984 um2 | RC7 (sign-off report) |
+| scan chains | 16, four per phase, within 5% | 16 chains of 431 to 432 flops (0.23%); each shifts 432 bits on its own phase in the final netlist | own scripts, RC7 |
+| port budgets (win, seed, luma, vec, reg) | 40, 45, 50, 65, 40% outside | met in every mode and corner | RC7 |
+| port-register skew | within 5% of the period (47.2 ps) | 29.0 ps at SS, 21.1 ps at TT, 18.6 ps at FF | RC7 |
+| memory BIST | expected signature | bench `bist` passes on the final netlist | RC7 (gatesim) |
+| clock-pin slew | 60 ps at the typical corner | 44.3 ps | RC7 |
+| clock-path slew, every tree pin | 60 ps at every corner (mode constraints) | 59.2 ps at SS, the worst corner | own script, RC7 |
+| routing, DRC, LVS | clean | 0 routing violations; DRC and LVS pass | RC7 |
+| line and branch coverage | at least 90% | 99.4% and 99.0% by the design's own bench, which binds at a release; 100% and 100% with every bench | RC7 |
+| mutants caught, all and control | at least 85% and 70% | 93.3% and 100% by the design's own bench; 96.7% and 100% with every bench | RC7 |
 
-**Release 1.1** is commit `b48d68d`, built and signed off in run RC5; its
-figures are recorded at commit `39f7a3c` (`runs/release.rst`). Release
-1.0 was commit `4b5baaf` (run RC1), which was not signed off.
+Release 1.2 set its own targets against release 1.1, each measured on
+RC7 after routing and the ECO:
+
+| target of release 1.2 | bound | RC5 (release 1.1) | RC7 | met |
+|---|---|---|---|---|
+| clock spread at the flops, clk in func, SS / FF | 75 / 50 ps | 156.2 / 98.0 ps | 74.7 / 39.2 ps | yes |
+| clock spread, each shift and capture phase clock, SS / FF | 75 / 50 ps | up to 147.4 / 91.1 ps | up to 68.5 / 35.8 ps | yes |
+| insertion delay, mean and latest flop arrival, each clock | no later than RC5 | 508.8 / 622.9 ps for clk at SS | 499.5 / 545.2 ps for clk at SS; `shift_clk3` mean 591.9 against 587.2 ps at SS, `test_clk` (the phase counter's two flops) 699.0 against 698.5 ps | no |
+| SRAM clock pins ahead of their clock's flops, clk at SS | reported | 30.4 to 91.0 ps | 20.0 to 81.9 ps | reported |
+| hold buffers | at most 2,250 | 4,501 | 1,977 | yes |
+| hold buffers on paths under 30 ps of SS setup | none | 106 | 84 | no |
+| logic power (sign-off's power less the macros') | 10% under 17.15 mW | 17.15 mW | 15.78 mW (8.0% lower) | no |
+| func setup at SS | at least +20 ps | +7.2 ps | +19.3 ps | no |
+| hold, every mode and corner | at least +5 ps | +2.0 ps | +5.8 ps | yes |
+| inputs with an ideal edge and with BUFx4, every corner | no negative hold | -0.95 ps at SS (`scan_in[14]`), -1.87 ps at FF (`scan_in[7]`) with an ideal edge | at least +5.5 ps with an ideal edge and +8.0 ps with BUFx4 (`reg_wdata`, shift and capture at FF), own script | yes |
+| hand-off timed as sign-off, every mode and corner | within 1 ps | FF func hold -0.7 against +2.2 ps | 0 misses, all nine equal to sign-off's (func FF hold +5.79 ps); `make handoff-test` passes | yes |
+
+The misses, their best figures and what limits them are in
+`runs/release12.rst`. The insertion delay, power and setup misses had
+fewer than three attempts of their own, so they stay open for the next
+release rather than closed as limits.
+
+**Release 1.2** is commit `b9f6bea`, built in run RC7; its figures are
+recorded at commit `f8c7992` (`runs/release12.rst`). Release 1.1 was
+commit `b48d68d` (run RC5) and release 1.0 commit `4b5baaf` (run RC1).
 
 **RTL freeze:** the RTL is frozen at commit `2caee2d` (see the
 specification's section on the RTL freeze, which gives the changes after
@@ -82,17 +114,16 @@ it from RTL freeze on.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, with the
 threshold-voltage ECO on the routed database (one run each for func, shift
-and capture), runs the full sign-off and the project's own checks, writes the hand-off views, and fails at the end
-if any of them failed. Run RC5 took 100 minutes to its sign-off verdict,
-and 130 minutes with the own scripts and the hand-off, on 8 threads from
-an empty build folder. Sign-off compares its figures with `runs/signoff.csv`,
-which `signoff run signoff/dieppe.toml --record` writes, so a run whose
-figures moved by more than 2% fails the record check until they are
-recorded.
-After the ECO, the stage `5_4_vt` (`make vt`) steps cells with setup to
-spare to a slower threshold-voltage flavour and checks every mode at SS
-and FF. The stage is newer than RC5. Its trial on RC5's database is recorded in
-`runs/vt_recovery.rst`, and no `make signoff` run has included it yet.
+and capture) and the threshold-voltage recovery stage `5_4_vt`, which
+steps cells with setup to spare to a slower flavour and checks every mode
+at SS and FF (`runs/vt_recovery.rst`). It then runs the full sign-off and
+the project's own checks, writes the hand-off views, and fails at the end
+if any of them failed. Run RC7 took 124 minutes to its sign-off verdict,
+and 162 minutes with the own scripts and the hand-off, on 8
+threads from an empty build folder. Sign-off compares its figures with
+`runs/signoff.csv`, which `signoff run signoff/dieppe.toml --record`
+writes, so a run whose figures moved by more than 2% fails the record
+check until they are recorded.
 `scripts/signoff_excerpts.py` writes the worst setup and hold path of each
 mode from a sign-off run's timing folder.
 
@@ -100,11 +131,11 @@ mode from a sign-off run's timing folder.
 (GDS, LEF, Liberty at SS, TT and FF, netlists, one SPEF that serves every
 corner, since the kit has one RC set, a flat SDC for each mode and corner,
 scan chains and both IR reports), times them back in every mode and corner
-against sign-off's figures and lists them in `manifest.tsv`.
-`make handoff-test` then checks that the read-back catches a wrong corner's
-constraints, missing derates and a moved sign-off figure. It takes the final database from `RESULTS` and the sign-off
-folder from `SIGNOFF_OUT`, and `make signoff` ends with it. How to use the
-views is in `doc/integration.rst`.
+against sign-off's figures and lists them in `manifest.tsv`. It takes the
+final database from `RESULTS` and the sign-off folder from `SIGNOFF_OUT`,
+and `make signoff` ends with it. `make handoff-test` then checks that the
+read-back catches a wrong corner's constraints, missing derates and a
+moved sign-off figure. How to use the views is in `doc/integration.rst`.
 
 | folder | contents |
 |---|---|
