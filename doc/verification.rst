@@ -95,16 +95,20 @@ In the later release candidate run RC3 (``runs/release.rst``), on the RTL
 frozen at ``2caee2d``: the bench passes all 17 items and measures 108
 cycles; gate-level simulation passes every run on both netlists; the
 mutant check catches 29 of its 30 sampled mutants (96.7%) and all 20 in
-control logic; the final netlist's outputs, register next states and
+control logic, and the design's own bench alone, which binds at a
+release, covers 99.4% of the lines and 99.0% of the branches and catches
+93.3% of the mutants and all control mutants; the final netlist's outputs, register next states and
 clocks are proved equal to the RTL and to the synthesized netlist; the
 scan shift simulation passes on the final netlist.
 
-In the signed-off run RC5 (``runs/release.rst``), on the same RTL: the
+In run RC7 (``runs/release12.rst``), which release 1.2 signs off, on the same RTL: the
 bench passes all 17 items and measures 108 cycles; gate-level simulation
 passes 24 of 24 items on both netlists from three random starts and from
 all ones; coverage reaches 888 of 888 lines and 396 of 396 branches; the
 mutant check catches 29 of its 30 sampled mutants (96.7%) and all 20 in
-control logic; the final netlist's 200 outputs, 6,989 register next states
+control logic, and the design's own bench alone, which binds at a
+release, covers 99.4% of the lines and 99.0% of the branches and catches
+93.3% of the mutants and all control mutants; the final netlist's 200 outputs, 6,989 register next states
 and 6,981 register clocks are proved equal to the RTL, and its 6,915 next
 states and 6,914 clocks to the synthesized netlist; the scan shift
 simulation passes on the final netlist, each of the 16 chains reproducing
