@@ -102,7 +102,7 @@ $(RESULTS)/3_place.odb: $(DIGESTS)/3_place.sha
 
 # Clock tree
 $(DIGESTS)/4_1_cts.sha: $(RESULTS)/3_place.odb FORCE
-	$(call digest,$< flow/clock_tree.tcl flow/corners.tcl flow/stage.tcl flow/config.mk $(SDC_FILE))
+	$(call digest,$< flow/clock_tree.tcl flow/eco_helpers.tcl flow/corners.tcl flow/stage.tcl flow/config.mk $(SDC_FILE))
 
 $(RESULTS)/4_1_cts.odb: $(DIGESTS)/4_1_cts.sha
 	$(call stage,flow/clock_tree.tcl,4_1_cts)

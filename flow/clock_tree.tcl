@@ -209,6 +209,162 @@ foreach root [list $core_root $register_root] {
 }
 estimate_parasitics -placement
 
+# Clock power: a faster trunk and smaller branch buffers
+# The clock tree took 4.75 mW of RC7's 15.78 mW of logic power, 4.07 mW of
+# it in the builder's BUFx8 and BUFx12 buffers, which drive 11.4 registers
+# a leaf and 7.5 pins a branch on average. On RC7's routed database with
+# sign-off's activity, one size smaller for every leaf and branch buffer
+# read 0.74 mW less, but 24 ps more latency at SS and slews up to 59 ps.
+# So the builder's buffers in the core tree step one size down (BUFx12 to
+# BUFx8, BUFx8 to BUFx4) wherever every pin that they and their driver
+# feed stays under the downsize limit on placement estimates, below the
+# mend limit by the 17% that routed slews read over their estimates. The
+# latency that this adds is won back where every register of a clock
+# passes: the clock ports' trunks to the core root multiplexer, the
+# multiplexer, the buffers from it to the phase gates, the phase gates and
+# the top two buffer levels of each phase tree step to SLVT. Delay buffers
+# keep their flavour, since they balance branches against each other.
+source [file dirname [info script]]/eco_helpers.tcl
+set downsize_limit 38.0
+set downsize {
+  BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+}
+
+proc slvt_master { inst } {
+  set old [[$inst getMaster] getName]
+  if { ![regsub {_ASAP7_75t_(L|R)$} $old {_ASAP7_75t_SL} new] } {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $new]
+}
+
+# Instances that a net drives
+proc net_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
+}
+
+proc output_net { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+set trunk {}
+foreach port {clk test_clk} {
+  foreach inst [port_trunk_cells $port] {
+    dict set trunk [$inst getName] $inst
+  }
+}
+dict set trunk [$core_root getName] $core_root
+# From the core root multiplexer to the phase gates
+set phase_gates [lmap key {phase0 phase1 phase2 phase3} { dict get $gates $key }]
+set front [list [output_net $core_root]]
+while { [llength $front] } {
+  set front [lassign $front net]
+  foreach inst [net_loads $net] {
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    if { ![string match delaybuf* [$inst getName]] } {
+      dict set trunk [$inst getName] $inst
+    }
+    lappend front [output_net $inst]
+  }
+}
+# The phase gates and the top two buffer levels below each
+foreach gate $phase_gates {
+  dict set trunk [$gate getName] $gate
+  set front [list [list [output_net $gate] 0]]
+  while { [llength $front] } {
+    set front [lassign $front entry]
+    lassign $entry net level
+    foreach inst [net_loads $net] {
+      if { ![string match BUF* [[$inst getMaster] getName]] } {
+        continue
+      }
+      if { [string match delaybuf* [$inst getName]] } {
+        lappend front [list [output_net $inst] $level]
+        continue
+      }
+      dict set trunk [$inst getName] $inst
+      if { $level < 1 } {
+        lappend front [list [output_net $inst] [expr { $level + 1 }]]
+      }
+    }
+  }
+}
+set stepped 0
+dict for {name inst} $trunk {
+  set master [slvt_master $inst]
+  if { $master == "NULL" } {
+    utl::error FLW 506 "no SLVT master for trunk cell $name"
+  }
+  $inst swapMaster $master
+  incr stepped
+}
+puts "cts: $stepped trunk cells stepped to SLVT"
+
+# Step the builder's buffers below the phase gates one size down
+estimate_parasitics -placement
+set below {}
+foreach gate $phase_gates {
+  set front [list [output_net $gate]]
+  while { [llength $front] } {
+    set front [lassign $front net]
+    foreach inst [net_loads $net] {
+      set out [output_net $inst]
+      if { $out == "NULL" || [$out getSigType] ne "CLOCK" || [[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]] } {
+        continue
+      }
+      if { [string match clkbuf_* [$inst getName]] && ![dict exists $trunk [$inst getName]] } {
+        lappend below $inst
+      }
+      lappend front $out
+    }
+  }
+}
+proc downsize_slew { inst } {
+  set pins {}
+  foreach iterm [[output_net $inst] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend pins [sta::find_pin [pin_name $iterm]]
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getNet] getSigType] eq "CLOCK" } {
+      lappend pins [sta::find_pin [pin_name $iterm]]
+    }
+  }
+  return [tcl::mathfunc::max 0.0 {*}[lmap pin $pins { get_property $pin slew_max }]]
+}
+set smaller 0
+set kept_size 0
+foreach inst $below {
+  set old [$inst getMaster]
+  if { ![dict exists $downsize [$old getName]] } {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster [dict get $downsize [$old getName]]]
+  if { [downsize_slew $inst] > $downsize_limit } {
+    $inst swapMaster $old
+    incr kept_size
+  } else {
+    incr smaller
+  }
+}
+puts "cts: [llength $below] tree buffers below the phase gates, $smaller one size smaller, $kept_size kept over $downsize_limit ps"
+estimate_parasitics -placement
+
 # Mend the slew on every pin of the trees
 # Sign-off holds every clock pin to 60 ps at the typical corner, and the
 # mode constraints hold every pin of the trees to 60 ps at every corner.
@@ -736,6 +892,10 @@ proc trim_skew { rounds } {
     foreach {name count} $pads {
       set inst [$block findInst $name]
       set input [tree_input $inst]
+      if { $inst == "NULL" || $input == "NULL" || [sta::find_pin [pin_name $input]] eq "NULL" } {
+        puts "cts: trim leaves $name unpadded: its clock input is not found"
+        continue
+      }
       lassign [$inst getLocation] x y
       for { set index 0 } { $index < $count } { incr index } {
         set buffer_name "clock_trim_[clock clicks]"
@@ -760,12 +920,24 @@ proc trim_skew { rounds } {
       }
       lassign [centroid $iterms] x y
       set loads [lmap iterm $iterms { sta::find_pin [pin_name $iterm] }]
+      if { [lsearch -exact $loads NULL] >= 0 } {
+        puts "cts: trim leaves the early registers on $net_name unpadded: a clock pin is not found"
+        continue
+      }
+      # insert_buffer may name the buffer otherwise than asked, so the
+      # next buffer of a chain goes ahead of the one that now drives the
+      # first register
+      set first [lindex $iterms 0]
       for { set index 0 } { $index < $count } { incr index } {
         set buffer_name "clock_trim_[clock clicks]"
         insert_buffer -buffer_cell $::trim_cell -load_pins $loads \
           -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
           -buffer_name $buffer_name -net_name ${buffer_name}_net
-        set loads [list [sta::find_pin "$buffer_name/A"]]
+        set buffer [driver_inst [$first getNet]]
+        for { set step 1 } { $step <= $index } { incr step } {
+          set buffer [driver_inst [[$buffer findITerm A] getNet]]
+        }
+        set loads [list [sta::find_pin [pin_name [$buffer findITerm A]]]]
       }
       incr buffers $count
       lappend pads $net_name $count

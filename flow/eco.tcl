@@ -71,11 +71,25 @@ puts "eco: mode $eco_mode, read $eco_in with [file tail $spef] and [file tail $:
 set block [ord::get_db_block]
 set wires_before [wire_census]
 
+# The func run steps the test clock's trunk to SLVT first, so that every
+# later figure sees the new clock arrivals (fast_test_trunk in the helpers).
+# Where the tree stage stepped the trunk already, nothing changes.
+set trunk_swaps 0
+if { $eco_mode eq "func" } {
+  set trunk_swaps [fast_test_trunk]
+}
+
 set rounds [expr { [info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 4 }]
-# Aim 2 ps above release 1.2's margins at sign-off: 20 ps of func setup
-# at SS and 5 ps of hold in every mode and corner
+# Aim above release 1.2's margins at sign-off: 20 ps of func setup at SS
+# and 5 ps of hold in every mode and corner. In run RC7 the func run
+# stopped at +18.8 ps of setup (sign-off +19.3 ps), since the two swaps
+# that took vec_ready's paths to +24 ps (input137 and hold11134) left 6.1
+# and 6.6 ps of hold at FF against a 7 ps margin. A two-corner session such
+# as this one read RC7's final database within 0.4 ps of sign-off's one-
+# corner figures (vec_ready hold 10.0 against 10.4 ps, worst hold 5.78
+# against 5.78 ps), so a 6 ps hold margin keeps 1 ps above the release's.
 set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 22.0 }]
-set hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 7.0 }]
+set hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 6.0 }]
 
 # A hold swap may spend setup down to 2 ps, since a hold miss fails the
 # block and a thin setup margin does not
@@ -488,6 +502,6 @@ report_checks -path_delay min -corner $hold_corner -fields {fanout cap slew} -di
 if { $eco_mode eq "func" } {
   write_func_setup $guard_file
 }
-report_stage [file rootname $eco_out] [concat [list eco_mode $eco_mode swapped_cells [llength $changed]] $figures_after]
+report_stage [file rootname $eco_out] [concat [list eco_mode $eco_mode trunk_swaps $trunk_swaps swapped_cells [llength $changed]] $figures_after]
 write_db $::env(RESULTS_DIR)/$eco_out
 puts "stage: wrote $eco_out"

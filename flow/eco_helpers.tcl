@@ -101,3 +101,92 @@ proc flavour_step { master step } {
   }
   return [[ord::get_db] findMaster $stem[lindex $::flavours $index]]
 }
+
+# Cells on a clock port's own trunk to the core root multiplexer
+# In shift and capture every phase clock starts at the test_clk port and
+# reaches the core root multiplexer over a trunk of its own, which no func
+# clock uses: the port buffer, the trunk buffers and the test-mode gate;
+# clk has a trunk of its own in the same way. The walk goes back from the
+# core root multiplexer through combinational cells to the port and returns the cells
+# on the way, the multiplexer left out.
+proc port_trunk_cells { port } {
+  set block [ord::get_db_block]
+  set mux_net [$block findNet u_clock_reset.u_core_root_mux.mux_out]
+  if { $mux_net == "NULL" } {
+    utl::error FLW 830 "net u_clock_reset.u_core_root_mux.mux_out is missing"
+  }
+  set root ""
+  foreach iterm [$mux_net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set root [$iterm getInst]
+    }
+  }
+  if { $root eq "" } {
+    utl::error FLW 831 "the core root multiplexer has no driver"
+  }
+  set cells {}
+  set stack [list [list $root {}]]
+  while { [llength $stack] } {
+    set stack [lassign $stack entry]
+    lassign $entry inst path
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { $net == "NULL" } {
+        continue
+      }
+      if { [lsearch -exact [lmap b [$net getBTerms] { $b getName }] $port] >= 0 } {
+        foreach cell $path {
+          dict set cells [$cell getName] $cell
+        }
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set master [[$driver getInst] getMaster]
+        if { [$master isSequential] || [$master isBlock] } {
+          continue
+        }
+        if { [$driver isOutputSignal] && [llength $path] < 20 } {
+          lappend stack [list [$driver getInst] [concat $path [list [$driver getInst]]]]
+        }
+      }
+    }
+  }
+  if { ![dict size $cells] } {
+    utl::error FLW 832 "no path from $port to the core root multiplexer [$root getName]"
+  }
+  return [dict values $cells]
+}
+
+# Step the test clock's trunk to the fastest flavour
+# Release 1.2 holds every clock's insertion delay to release 1.1's. The
+# skew trim raised the early registers, and shift_clk3's mean arrival came
+# out 4.7 ps later than release 1.1's at SS in run RC7, the phase counter's
+# (test_clk in func) 0.5 ps. Every phase clock passes the test clock's
+# trunk, which no func clock uses, so an SLVT trunk moves every phase clock
+# earlier by the same amount and no skew within a clock changes; the phase
+# counter shares only the port buffer. The swaps keep each cell's
+# footprint, so no wire changes.
+proc fast_test_trunk { } {
+  set db [ord::get_db]
+  set swapped 0
+  foreach inst [port_trunk_cells test_clk] {
+    set old [[$inst getMaster] getName]
+    if { ![regsub {_ASAP7_75t_(L|R)$} $old {_ASAP7_75t_SL} new] } {
+      puts "eco: trunk [$inst getName] stays $old"
+      continue
+    }
+    set master [$db findMaster $new]
+    if { $master == "NULL" } {
+      utl::error FLW 833 "no master $new for [$inst getName]"
+    }
+    check_footprint [$inst getMaster] $master
+    $inst swapMaster $master
+    puts "eco: trunk [$inst getName] $old -> $new"
+    incr swapped
+  }
+  puts "eco: $swapped test clock trunk cells stepped to SLVT"
+  return $swapped
+}
