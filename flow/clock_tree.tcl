@@ -349,6 +349,7 @@ proc downsize_slew { inst } {
 }
 set smaller 0
 set kept_size 0
+set ::downsized {}
 foreach inst $below {
   set old [$inst getMaster]
   if { ![dict exists $downsize [$old getName]] } {
@@ -359,6 +360,7 @@ foreach inst $below {
     $inst swapMaster $old
     incr kept_size
   } else {
+    dict set ::downsized [$inst getName] [list [$old getName] [dict get $downsize [$old getName]]]
     incr smaller
   }
 }
@@ -806,6 +808,40 @@ proc trim_skew { rounds } {
       [lindex $sorted [expr { $count / 100 }]] [lindex $sorted [expr { $count - 1 - $count / 100 }]]]
     if { [lindex $sorted end] - [lindex $sorted 0] <= 2 * $::trim_window } {
       break
+    }
+
+    # Give a late register's nearest smaller buffer its size back
+    # The power step's smaller buffers slow a branch most where it drives a
+    # long wire. A trial of the power step on RC7's placement left the
+    # u_mbist.g_macro[8] signature registers 34 to 46 ps after the mean at
+    # slow, with no delay buffer above them that the rules below take out.
+    # Above each register later than the window the nearest buffer that
+    # the power step made smaller takes its old size again, and the round
+    # ends so that the next one times the tree anew.
+    set restored 0
+    dict for {iterm value} $arrivals {
+      if { $value <= $high } {
+        continue
+      }
+      foreach inst [dict get $chains $iterm] {
+        set name [$inst getName]
+        if { ![dict exists $::downsized $name] } {
+          continue
+        }
+        lassign [dict get $::downsized $name] original smaller
+        if { [[$inst getMaster] getName] eq $smaller } {
+          $inst swapMaster [[ord::get_db] findMaster $original]
+          incr restored
+        }
+        dict unset ::downsized $name
+        break
+      }
+    }
+    if { $restored } {
+      puts "cts: trim round $round, $restored buffers above late registers back to their old size"
+      global_connect
+      detailed_placement
+      continue
     }
 
     # Gather each tree cell's registers
