@@ -75,8 +75,13 @@ set wires_before [wire_census]
 # later figure sees the new clock arrivals (fast_test_trunk in the helpers).
 # Where the tree stage stepped the trunk already, nothing changes.
 set trunk_swaps 0
+set late_swaps 0
 if { $eco_mode eq "func" } {
   set trunk_swaps [fast_test_trunk]
+  # Registers later than 32 ps after clk's mean at SS take a faster
+  # branch where every register below it lies 12 ps or more after the mean
+  # (fast_late_branches in the helpers)
+  set late_swaps [fast_late_branches clk slow 32.0 12.0]
 }
 
 set rounds [expr { [info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 4 }]
@@ -502,6 +507,6 @@ report_checks -path_delay min -corner $hold_corner -fields {fanout cap slew} -di
 if { $eco_mode eq "func" } {
   write_func_setup $guard_file
 }
-report_stage [file rootname $eco_out] [concat [list eco_mode $eco_mode trunk_swaps $trunk_swaps swapped_cells [llength $changed]] $figures_after]
+report_stage [file rootname $eco_out] [concat [list eco_mode $eco_mode trunk_swaps $trunk_swaps late_swaps $late_swaps swapped_cells [llength $changed]] $figures_after]
 write_db $::env(RESULTS_DIR)/$eco_out
 puts "stage: wrote $eco_out"

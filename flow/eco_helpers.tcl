@@ -190,3 +190,141 @@ proc fast_test_trunk { } {
   puts "eco: $swapped test clock trunk cells stepped to SLVT"
   return $swapped
 }
+
+# Step the clock cells above late registers to the fastest flavour
+# Release 1.2 holds clk's registers within 75 ps of each other at SS. In
+# run RC8's tree stage one register, u_mbist.g_macro[8].failed, stood
+# 41.7 ps after the mean on placement estimates, alone on a slew repeater
+# below its unit's clock gate, and the next 30.9 ps; routed, RC7's latest
+# registers had moved from 28.5 to 45.7 ps after the mean. On the routed
+# database the ECO reads each clk register's arrival at slow as sign-off
+# measures it (midway between the early and the late arrival), and steps to
+# SLVT every buffer or clock gate above a register later than the mean
+# plus late_ps whose registers all lie later than the mean plus keep_ps,
+# so that no register below it becomes early. Flavour swaps keep the
+# footprint, so no wire changes; the setup and hold passes that follow
+# see the new arrivals. On RC7's routed database (trial TB3) the step
+# stepped three cells above u_window_fetch.g_history[1]'s late registers
+# and took clk's spread at slow from 74.7 to 55.6 ps in the ECO's view.
+proc clock_arrivals { clock corner } {
+  set found {}
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  if { ![dict exists $all $clock] } {
+    utl::error FLW 834 "no register arrival found for $clock"
+  }
+  dict for {pin corners} [dict get $all $clock] {
+    if { [dict exists $corners $corner] } {
+      dict set found [sta::sta_to_db_pin $pin] [expr { [dict get $corners $corner] * 1e12 }]
+    }
+  }
+  return $found
+}
+
+proc arrival_spread { arrivals } {
+  set values [dict values $arrivals]
+  set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+  return [list $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+proc fast_late_branches { clock corner late_ps keep_ps } {
+  set block [ord::get_db_block]
+  set arrivals [clock_arrivals $clock $corner]
+  lassign [arrival_spread $arrivals] mean earliest latest
+  puts [format "eco: %s at %s before the late-branch step: %d registers, mean %.1f ps, %.1f to %.1f ps, spread %.1f ps" \
+    $clock $corner [dict size $arrivals] $mean $earliest $latest [expr { $latest - $earliest }]]
+  # Tree cells above each register, nearest first, and the registers below
+  # each tree cell
+  set below {}
+  set chains {}
+  dict for {iterm value} $arrivals {
+    set name $iterm
+    set chain {}
+    set net [$iterm getNet]
+    while { $net != "NULL" } {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if { [$candidate isOutputSignal] } {
+          set driver [$candidate getInst]
+        }
+      }
+      if { $driver eq "" } {
+        break
+      }
+      set master [[$driver getMaster] getName]
+      if { [string match BUF* $master] } {
+        set input [$driver findITerm A]
+      } elseif { [string match ICG* $master] } {
+        set input [$driver findITerm CLK]
+      } else {
+        break
+      }
+      lappend chain $driver
+      dict lappend below [$driver getName] $value
+      set net [$input getNet]
+    }
+    dict set chains $name $chain
+  }
+  # Any SRAM clock pin below a cell keeps it as it is, since the SRAMs'
+  # planned lead is tuned to it
+  set pinned {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] == "NULL" || [[$iterm getNet] getSigType] ne "CLOCK" } {
+        continue
+      }
+      set net [$iterm getNet]
+      while { $net != "NULL" } {
+        set driver ""
+        foreach candidate [$net getITerms] {
+          if { [$candidate isOutputSignal] } {
+            set driver [$candidate getInst]
+          }
+        }
+        if { $driver eq "" } {
+          break
+        }
+        dict set pinned [$driver getName] 1
+        set input [expr { [string match ICG* [[$driver getMaster] getName]] ? [$driver findITerm CLK] : [$driver findITerm A] }]
+        if { $input == "NULL" } {
+          break
+        }
+        set net [$input getNet]
+      }
+    }
+  }
+  set stepped {}
+  dict for {name value} $arrivals {
+    if { $value <= $mean + $late_ps } {
+      continue
+    }
+    foreach inst [dict get $chains $name] {
+      set cell [$inst getName]
+      if { [dict exists $stepped $cell] || [dict exists $pinned $cell] } {
+        continue
+      }
+      if { [tcl::mathfunc::min {*}[dict get $below $cell]] <= $mean + $keep_ps } {
+        break
+      }
+      set old [[$inst getMaster] getName]
+      if { ![regsub {_ASAP7_75t_(L|R)$} $old {_ASAP7_75t_SL} new] } {
+        continue
+      }
+      set master [[ord::get_db] findMaster $new]
+      if { $master == "NULL" } {
+        continue
+      }
+      check_footprint [$inst getMaster] $master
+      $inst swapMaster $master
+      dict set stepped $cell $old
+      puts "eco: late branch $cell $old -> $new, [llength [dict get $below $cell]] registers below"
+    }
+  }
+  set arrivals [clock_arrivals $clock $corner]
+  lassign [arrival_spread $arrivals] mean earliest latest
+  puts [format "eco: %s at %s after the late-branch step: %d cells to SLVT, mean %.1f ps, %.1f to %.1f ps, spread %.1f ps" \
+    $clock $corner [dict size $stepped] $mean $earliest $latest [expr { $latest - $earliest }]]
+  return [dict size $stepped]
+}
