@@ -82,6 +82,9 @@ if { $eco_mode eq "func" } {
   # branch where every register below it lies 12 ps or more after the mean
   # (fast_late_branches in the helpers)
   set late_swaps [fast_late_branches clk slow 32.0 12.0]
+  # Every clock pin within 57 ps at SS, 3 ps under the mode constraints'
+  # 60 ps, for the difference between this extraction and sign-off's
+  set late_swaps [expr { $late_swaps + [fast_slow_clock_pins 57.0] }]
 }
 
 set rounds [expr { [info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 4 }]
