@@ -498,3 +498,84 @@ reported before the clock tree. Areas are standard cells without macros
      - 0
      - 0
      - `release12.rst`
+   * - TB1
+     - RC7's routed database with the ECO's test-clock trunk step (7 ps hold margin)
+     - ECO, Vt recovery, finish; `signoff --only timing,power` and the own clock-tree script (trial)
+     - 55,253
+     - not read
+     - +19.3 (func)
+     - 0
+     - +5.8 (FF, scan link)
+     - not read
+     - not read
+     - `release12.rst`
+   * - TB2
+     - TB1 with the ECO's 6 ps hold margin (aec6f03's ECO)
+     - ECO, Vt recovery, finish; `signoff --only timing,power` (trial)
+     - 55,253
+     - not read
+     - +23.1 (func)
+     - 0
+     - +5.8 (FF, scan link)
+     - not read
+     - not read
+     - `release12.rst`
+   * - TA
+     - RC7's placement with the tree stage's power step (aec6f03's tree stage)
+     - tree stage; stopped in the tree's repair (trial); clk spread 62.9 / 40.8 ps at the tree stage
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - `release12.rst`
+   * - TB3
+     - RC7's routed database with the ECO's late-branch step (190b5c8's ECO)
+     - ECO func run, stopped after its first setup round (trial); clk spread 74.7 to 55.6 ps in the ECO's view
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - `release12.rst`
+   * - RC8
+     - 22f209a, clean checkout, make signoff, 8 threads
+     - whole flow, sign-off, own scripts and hand-off; SIGNOFF PASS; own
+       clock-tree script failed on one clock pin's slew (61.3 ps at SS);
+       1,853 hold buffers
+     - 55,059
+     - 7,563
+     - +24.8 (func)
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - `release12.rst`
+   * - RC9
+     - 190b5c8, clean checkout, make signoff, 8 threads
+     - whole flow, sign-off, own scripts and hand-off; SIGNOFF PASS; own
+       clock-tree script failed on two clock pins' slew (61.5 ps at SS)
+     - 55,059
+     - 7,563
+     - +25.0 (func)
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - `release12.rst`
+   * - TB4
+     - RC9's routed database with the ECO's clock slew step (0f8fa23's ECO)
+     - ECO, Vt recovery, finish; `signoff --only timing,power` and the own
+       clock-tree script, which passed (trial)
+     - not read
+     - not read
+     - +25.0 (func)
+     - 0
+     - +8.2 (FF)
+     - not read
+     - not read
+     - `release12.rst`

@@ -290,6 +290,291 @@ What limits the misses
   window, which the ECO brought from -20.1 ps (RC6b's reading) to
   +19 ps by swapping 62 cells. Raised repair margins are one attempt.
 
+After RC7: second attempts on the missed targets
+------------------------------------------------
+
+RC7 missed four of release 1.2's own targets: the insertion delay bound
+(T1), hold buffers on paths under 30 ps of SS setup (T2), the logic power
+cut (T3) and func setup at SS (T4). T2 had had three attempts. For the
+other three a cause was read off RC7's databases and sign-off's tables, a
+change was tried on a copy of RC7's databases, and the changes went into
+run RC8 (below).
+
+Insertion delay (T1): the test clock's trunk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's shift constraints at SS, timed on RC7's final database, show
+every phase clock starting at the ``test_clk`` port and reaching the core
+root multiplexer ``_89466_`` through the port buffer, two builder buffers,
+the test-mode gate ``_89465_`` (``AND2x2_ASAP7_75t_R``) and two more
+builder buffers, about 170 ps that no func clock passes. The phase counter
+(``test_clk`` in func) shares only the port buffer, and then 27 delay
+buffers of its own. The ECO's func run now steps those cells to SLVT
+(``fast_test_trunk`` in ``flow/eco_helpers.tcl``); a flavour swap keeps
+the footprint, so no wire changes.
+
+Trial TB1 ran the ECO, Vt recovery and finish stages on a copy of RC7's
+``5_2_route.odb`` and ``5_2_route.spef`` on 4 threads, with the step above,
+RC7's 7 ps hold margin and on-chip variation set in the func run (which
+changed none of the func run's figures, so it was not kept). Six cells
+were stepped. ``signoff run --only timing,power`` passed its nine checks
+(func setup +19.3 ps at SS, hold +5.8 ps, power 57.481 mW against RC7's
+57.478 mW), and the own clock-tree script passed every clock, mode and
+corner:
+
+::
+
+   clock_tree: shift_clk3    shift    slow     1729   563.4    545.6   598.4    52.8  75.0    587.2   628.3  ...  PASS
+   clock_tree: shift_clk3    shift    fast     1729   338.2    325.1   356.8    31.7  50.0    345.6   377.3  ...  PASS
+   clock_tree: test_clk      func     slow        2   695.0    695.0   695.0     0.0     -    698.5   698.6  ...  PASS
+   clock_tree: test_clk      shift    slow        8   608.0    577.2   695.0   117.7     -    644.9   698.6  ...  PASS
+
+``shift_clk3``'s mean moved from 591.9 to 563.4 ps at SS, the phase
+counter from 699.0 to 695.0 ps; clk in func is unchanged (74.7 ps spread,
+mean 499.5 ps).
+
+Func setup (T4): the ECO's hold margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+RC7's ECO func run stopped at +18.8 ps of SS setup in its own view
+(sign-off +19.3 ps): the swap of ``input137`` to SLVT would have taken
+the ``vec_ready`` paths to +24.3 ps but left 6.1 ps of hold at FF against
+the run's 7 ps margin, and was undone. A probe that loads both corners as
+the ECO does, with sign-off's own parasitics on RC7's final database, read
+those paths' hold at 10.0 ps against sign-off's 10.4 ps, and the worst
+hold at 5.78 ps against sign-off's 5.78 ps. The ECO's hold margin is now
+6 ps, 1 ps above the release's 5 ps.
+
+Trial TB2 repeated TB1 with the 6 ps margin (the scripts of commit
+``aec6f03``). The func run kept 38 swaps (RC7 63) and ended at +22.6 ps
+in its own view; ``signoff run --only timing,power`` passed its nine
+checks with func setup +23.1 ps at SS, hold +5.8 ps (the same scan link
+as RC7) and power 57.481 mW.
+
+Logic power (T3): smaller tree buffers under an SLVT trunk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's instance powers of RC7 put 4.07 mW of the 15.78 mW of logic
+power in the builder's ``BUFx8`` and ``BUFx12`` clock buffers: 399 leaf
+``BUFx8`` drive 11.4 registers on average, and 413 branch ``BUFx12`` 7.5
+pins. A probe on RC7's final database with sign-off's parasitics and
+activity (P1) swapped them in place and summed the instance powers as
+sign-off does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - swap
+     - logic power (mW)
+     - clock buffers (mW)
+     - register clock arrival at SS, mean (ps)
+     - worst register clock-pin slew at SS (ps)
+   * - none (RC7)
+     - 15.782
+     - 4.666
+     - 535.0
+     - 46.9
+   * - 399 leaf ``BUFx8`` to ``BUFx4``
+     - 15.314
+     - 4.205
+     - 545.6
+     - 58.8
+   * - and 413 branch ``BUFx12`` to ``BUFx8``
+     - 15.042
+     - 3.936
+     - 559.3
+     - 58.8
+
+The arrivals here are the late (derated) ones, so they read higher than
+the clock-tree script's. Smaller buffers cut enough power for T3 but add
+latency and slew, so the tree stage now steps the builder's buffers below
+the phase gates one size down only where no pin that they or their driver
+feed passes 38 ps on placement estimates, and wins the latency back where
+every register of a clock passes: the clock ports' trunks, the core root
+multiplexer, the buffers from it to the phase gates, the phase gates and
+the top two buffer levels of each phase tree step to SLVT.
+
+Trial TA ran the tree stage on RC7's placement (``3_place.odb``) on 8
+threads. 39 trunk cells stepped to SLVT, and 596 of the 776 buffers below
+the phase gates one size down (180 kept their size at the slew limit).
+The tree came out earlier and wider than RC7's on placement estimates:
+
+::
+
+   TA   cts: slow  clk        all phases sinks  6840  mean  511.8  skew  62.9 ps
+   TA   cts: fast  clk        all phases sinks  6840  mean  309.8  skew  40.8 ps
+   RC7  cts: slow  clk        all phases sinks  6840  mean  527.1  skew  49.4 ps
+   RC7  cts: fast  clk        all phases sinks  6840  mean  308.4  skew  33.6 ps
+
+The own clock-tree script on TA's tree-stage database named the late
+registers: ``u_mbist.g_macro[8]``'s signature registers, 33.8 to 45.5 ps
+after the mean at SS, below the signature gate, two builder delay buffers
+that the trim does not take out and a slew repeater. In RC7 the latest
+registers at the tree stage were 28.5 ps after the mean, and 45.7 ps once
+routed, so TA's tree would likely have missed the 75 ps bound once
+routed. Commit ``22f209a`` therefore lets the trim give the nearest
+smaller buffer above each register later than its window the old size
+back, and ends the round so that the next one times the tree anew. TA
+was stopped during the tree's repair; its first attempt had stopped in the
+second trim, where a chain of two leaf pads looked for the first pad
+under the name it had asked for, which ``insert_buffer`` does not keep
+(the trim now follows the wire to it), and its second attempt stopped when
+its script was edited during the run.
+
+Run RC8 (commit ``22f209a``, the power step, the trim's restore rule, the
+test-clock trunk and the 6 ps hold margin) was started as a clean
+``make signoff`` on 8 threads. At its tree stage the restore rule gave 22
+and then 12 buffers their size back, and clk spread over 57.4 ps at SS
+and 39.2 ps at FF on placement estimates (RC7 49.4 and 33.6 ps), mean
+507.1 ps (RC7 527.1 ps). The own clock-tree script on that database named
+one register, ``u_mbist.g_macro[8].failed``, 41.7 ps after the mean, alone
+on a slew repeater below ``clkbuf_2_1_0_u_mbist.g_macro[8].signature_clock``,
+and the next one 30.9 ps after it. Without that register the spread was
+46.7 ps.
+
+Clock spread (T1): faster branches above late registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+RC7's latest registers moved from 28.5 ps after the mean at the tree stage
+to 45.7 ps once routed, so RC8's lone late register was likely to take clk
+past 75 ps once routed. Fixing it at the tree stage needed a tree-stage
+trial that the session had no time for, so the ECO's func run now reads
+every clk register's arrival at slow on the routed database, as sign-off
+measures it, and steps to SLVT each buffer or clock gate above a register
+more than 32 ps after the mean whose registers all lie more than 12 ps
+after it (``fast_late_branches``). Cells above an SRAM clock pin stay.
+
+Trial TB3 ran the ECO's func run of commit ``190b5c8`` on RC7's routed
+database. It stepped three cells above ``u_window_fetch.g_history[1]``'s
+five latest registers (a ``clock_local`` repeater, a trim pad and the leaf
+buffer) and read clk's spread at slow from 74.7 ps (the own script's RC7
+figure) to 55.6 ps:
+
+::
+
+   eco: clk at slow before the late-branch step: 6844 registers, mean 499.6 ps, 470.5 to 545.3 ps, spread 74.7 ps
+   eco: clk at slow after the late-branch step: 3 cells to SLVT, mean 499.6 ps, 470.5 to 526.1 ps, spread 55.6 ps
+
+TB3 was stopped after that run's first setup round; no sign-off ran on it.
+
+Runs RC8 and RC9
+~~~~~~~~~~~~~~~~
+
+RC8 is a clean ``make signoff RUN=RC8 NUM_CORES=8`` of commit ``22f209a``
+and RC9 one of commit ``190b5c8`` (RC8's flow with the late-branch step),
+each from a fresh clone into an empty build folder, partly side by side.
+RC8 reached its sign-off verdict in 93 minutes and RC9 in 103. Their
+stages gave the same figures up to detailed routing (RC9's ECO read RC8's routed spread, 71.9 ps, before
+its step). Both trees added 1,781 hold buffers at the tree's repair and
+routed with no overflow (global route usage 17.46%).
+
+.. list-table:: Release 1.2's targets, RC7 against RC8 and RC9
+   :header-rows: 1
+
+   * - target
+     - RC7
+     - RC8
+     - RC9
+   * - clk spread at SS / FF (75 / 50 ps)
+     - 74.7 / 39.2 ps
+     - 71.9 / 48.2 ps
+     - 59.9 / 44.7 ps
+   * - each shift and capture phase, SS / FF
+     - up to 68.5 / 35.8 ps
+     - up to 72.0 / 44.9 ps (``shift_clk2``)
+     - up to 59.9 / 40.4 ps (``shift_clk2``)
+   * - insertion delay no later than RC5's
+     - missed (``shift_clk3`` +4.7 ps, ``test_clk`` +0.5 ps at SS)
+     - met at every clock, mode and corner (clk mean 480.5 ps at SS,
+       ``shift_clk3`` 546.8 ps, ``test_clk`` 694.6 ps)
+     - met at every clock, mode and corner (clk mean 480.2 ps at SS)
+   * - hold buffers (at most 2,250), and under 30 ps of SS setup (none)
+     - 1,977, 84 under 30 ps
+     - 1,853, 70 under 30 ps
+     - 1,853, 66 under 30 ps
+   * - logic power, 10% under 17.15 mW
+     - 15.78 mW (8.0%)
+     - 15.42 mW (10.1%; clock 4.44 mW)
+     - 15.45 mW (9.9%; clock 4.45 mW)
+   * - func setup at SS (+20 ps)
+     - +19.3 ps
+     - +24.8 ps
+     - +25.0 ps
+   * - hold, every mode and corner (+5 ps)
+     - +5.8 ps
+     - +7.6 ps
+     - +7.6 ps
+   * - clock-path slew at every tree pin, every corner (60 ps)
+     - 59.2 ps at SS
+     - 61.3 ps at SS on one pin
+     - 61.5 ps at SS on two pins
+
+Every sign-off check of RC8 and of RC9 passed, the record check too
+(power 57.121 and 57.150 mW against RC7's 57.478 mW):
+``SIGNOFF PASS dieppe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
+RC9's late-branch step stepped six clock cells and read clk's routed
+spread at slow from 71.9 to 59.8 ps in the ECO's view (59.9 ps by the own
+script), but its SLVT cells and the swaps after them cost 0.03 mW, so RC9
+missed the power cut by 0.1 point where RC8 met it. The own clock-tree
+script failed RC8 on one clock pin and RC9 on two. ``u_mbist.g_macro[9].failed``
+read 61.3 ps (RC8) and 61.5 ps (RC9) at SS against the mode constraints'
+60 ps, alone at the end of a
+long leaf wire from the ``BUFx16f`` of ``clkbuf_2_2__f_u_mbist.g_macro[9].signature_clock``
+(the builder's own buffer, which the power step leaves as it is), and in
+RC9 the input of a slew repeater below ``clkbuf_1_0__f_u_clock_reset.g_phase[2].u_phase_gate.gated_clock_regs``
+read 60.2 ps. Both nets are long wires whose routed slew reads far over
+the tree stage's estimate, which the mend holds to 45 ps. The
+requirement asks for the tree to meet that limit at the slow corner and
+for ``make signoff`` to fail where a pin is over it, so neither RC8 nor
+RC9 is released, and release 1.2 stays commit ``b9f6bea`` (run RC7).
+
+Clock-path slew: the drivers of slow clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit ``0f8fa23`` adds a last step to the ECO's func run: every load of
+a clock net is timed at slow, and the driver of each net with a pin over
+57 ps (3 ps under the limit, for the difference between the flow's
+extraction and sign-off's) steps to SLVT. Trial TB4 ran the ECO, Vt
+recovery and finish stages of that commit on a copy of RC9's
+``5_2_route.odb`` and ``5_2_route.spef`` on 4 threads:
+
+::
+
+   eco: clock pins before the slew step: 1200 nets, worst 61.6 ps, limit 57.0 ps
+   eco: clock slew clkbuf_1_0__f_u_clock_reset.g_phase\[2\].u_phase_gate.gated_clock_regs BUFx16f_ASAP7_75t_L -> BUFx16f_ASAP7_75t_SL ... at 60.2 ps
+   eco: clock slew clkbuf_2_2__f_u_mbist.g_macro\[9\].signature_clock BUFx16f_ASAP7_75t_L -> BUFx16f_ASAP7_75t_SL ... at 61.6 ps
+   eco: clock pins after the slew step: 2 drivers to SLVT, worst 59.9 ps
+
+On TB4's final database ``signoff run --only timing,power`` passed its
+nine checks (func setup +25.0 ps at SS, hold +8.2 ps, power 57.153 mW, so
+logic power 15.46 mW, 9.9% under 17.15 mW), and the own clock-tree script
+passed every clock, mode and corner, with the worst clock-path slew at
+59.7 ps at SS, clk spread 65.1 / 44.7 ps at SS / FF and every insertion
+delay within RC5's. A stronger driver on the same wire won only 1.8 ps,
+so TB4 meets the limit by 0.3 ps. TB4 is not a clean run, and the head
+(``0f8fa23``) has not been built clean.
+
+What is open after RC9
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Release 1.2 is still RC7, which misses T1's insertion bound, T2's
+  buffers under 30 ps, T3 and T4.
+* The head's flow, built clean, should give RC9's tree and routing and
+  TB4's ECO, since the stages up to detailed routing are unchanged and ran
+  alike in RC8 and RC9. TB4 meets T1 and T4 and the clock-path slew rule,
+  and misses T3 by 0.1 point (15.46 mW against 15.44 mW) and T2's
+  buffers under 30 ps (66 in RC9, from the ready inputs' window as in
+  RC7; T2 has had attempts T7, T8, RC7 and RC8). RC8, without the
+  late-branch step, met T3 at 15.42 mW. TB4 ran only the timing and power
+  checks and the own clock-tree script; RC9, which differs from it by two
+  cells' flavour and the Vt stage's swaps, passed every sign-off check.
+* The clock-path slew margin is 0.3 ps on TB4. The lasting fix is at the
+  tree stage, where the mend reads a long leaf wire's slew at placement
+  estimates far under its routed value.
+* The tree stage's power step leaves u_mbist.g_macro[8]'s failed register
+  41.7 ps after the mean at placement estimates; the ECO's late-branch
+  step corrects it once routed.
+
 Weaknesses of release 1.2
 -------------------------
 
@@ -311,3 +596,13 @@ Weaknesses of release 1.2
 * What sign-off leaves unjudged is as in release 1.1: DRC on a sample of
   windows, LVS without device extraction, SRAM timing from typical views
   with a 10% derate, and the crossing entries given with a reason.
+* The ECO's late-branch and slew steps change flavours only. A slow clock
+  pin at the end of a long wire gains little from a stronger driver, so
+  TB4 met the 60 ps clock-path limit by 0.3 ps.
+* The trim's chained leaf pads had looked for the first pad under the
+  name that ``insert_buffer`` was asked for; RC7 never needed a chain of
+  two, and trial TA did. The trim now follows the wire, and a pad whose
+  clock pin is not found is reported and skipped.
+* The trim's restore rule ends a round when it acts, so a round with
+  restores does no removals or pads; RC8 and RC9 used two of the first
+  trim's eight rounds and one of the second's six so.

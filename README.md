@@ -79,9 +79,37 @@ RC7 after routing and the ECO:
 | hand-off timed as sign-off, every mode and corner | within 1 ps | FF func hold -0.7 against +2.2 ps | 0 misses, all nine equal to sign-off's (func FF hold +5.79 ps); `make handoff-test` passes | yes |
 
 The misses, their best figures and what limits them are in
-`runs/release12.rst`. The insertion delay, power and setup misses had
-fewer than three attempts of their own, so they stay open for the next
-release rather than closed as limits.
+`runs/release12.rst`.
+
+**Runs RC8 and RC9 are not released.** Two later clean runs tried the
+missed targets again (`runs/release12.rst`): RC8 at commit `22f209a`
+(smaller clock-tree buffers under an SLVT trunk at the tree stage, an
+SLVT test-clock trunk and a 6 ps hold margin in the ECO) and RC9 at
+commit `190b5c8` (RC8's flow with SLVT branches above the latest clk
+registers in the ECO). Both ended `SIGNOFF PASS dieppe: 29 passed`, the
+record check included, but the own clock-tree script failed each on the
+mode constraints' 60 ps clock-path slew at SS, which the tree must meet:
+
+| target of release 1.2 | RC7 (release) | RC8 | RC9 |
+|---|---|---|---|
+| clk spread at the flops, SS / FF | 74.7 / 39.2 ps | 71.9 / 48.2 ps | 59.9 / 44.7 ps |
+| insertion delay no later than RC5's | missed | met | met |
+| hold buffers, and those under 30 ps of SS setup | 1,977, 84 | 1,853, 70 | 1,853, 66 |
+| logic power, 10% under 17.15 mW | 15.78 mW (8.0%) | 15.42 mW (10.1%) | 15.45 mW (9.9%) |
+| func setup at SS, at least +20 ps | +19.3 ps | +24.8 ps | +25.0 ps |
+| hold, every mode and corner, at least +5 ps | +5.8 ps | +7.6 ps | +7.6 ps |
+| clock-path slew at every tree pin, 60 ps at SS | 59.2 ps | 61.3 ps (one pin) | 61.5 ps (two pins) |
+
+In both runs `u_mbist.g_macro[9].failed`'s clock pin, at the end of a
+long leaf wire, is over the limit, and in RC9 a slew repeater's input
+below phase 2 as well.
+Release 1.2 therefore stays commit `b9f6bea` (run RC7). The head adds
+a last ECO step that steps the drivers of clock nets over 57 ps at SS to
+SLVT (commit `0f8fa23`). On a copy of RC9's routed database (trial TB4)
+it brought the worst clock-path slew to 59.7 ps at SS, and the own
+clock-tree script, `signoff run --only timing,power` (func setup
++25.0 ps, hold +8.2 ps) and the insertion bounds passed, with logic
+power 15.46 mW (9.9% lower). The head has not been built clean.
 
 **Release 1.2** is commit `b9f6bea`, built in run RC7; its figures are
 recorded at commit `f8c7992` (`runs/release12.rst`). Release 1.1 was
