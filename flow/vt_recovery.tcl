@@ -24,14 +24,15 @@ if { [lsearch -exact {slow fast} $vt_corner] < 0 } {
 }
 
 # Guards in ps
-# The setup floor is the release's 20 ps with 5 ps for the difference
-# between this timer and sign-off. An endpoint already under a floor keeps
-# the slack it had before any swap.
-set setup_floor [env_or VT_SETUP_FLOOR 25.0]
+# The setup floor is the release's 20 ps with 2 ps to spare. This stage's
+# func view at slow read the same worst setup as sign-off within 0.05 ps
+# in runs RC7, RC8 and RC9 (19.3, 24.8 and 25.0 ps). An endpoint already
+# under a floor keeps the slack it had before any swap.
+set setup_floor [env_or VT_SETUP_FLOOR 22.0]
 set test_setup_floor [env_or VT_TEST_SETUP_FLOOR 100.0]
 set hold_floor [env_or VT_HOLD_FLOOR 5.0]
 set slew_limit [expr { 0.95 * 320.0 }]
-set bands [env_or VT_BANDS {400 250 150 100 75 60 50 40 35}]
+set bands [env_or VT_BANDS {400 250 150 100 75 60 50 40 35 30}]
 set batch_size [env_or VT_BATCH 500]
 set tolerance 0.01
 set second_order [env_or VT_SECOND_ORDER 0.5]
