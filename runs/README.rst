@@ -579,3 +579,14 @@ reported before the clock tree. Areas are standard cells without macros
      - not read
      - not read
      - `release12.rst`
+   * - TB5
+     - TB4's ECO database with the Vt stage's 22 ps floor and 30 ps band (1f0cfac's Vt stage)
+     - Vt recovery, finish; `signoff --only timing,power` (trial); logic power 15.43 mW
+     - not read
+     - not read
+     - +22.0 (func)
+     - 0
+     - +7.6 (FF)
+     - not read
+     - not read
+     - `release12.rst`

@@ -552,7 +552,21 @@ passed every clock, mode and corner, with the worst clock-path slew at
 59.7 ps at SS, clk spread 65.1 / 44.7 ps at SS / FF and every insertion
 delay within RC5's. A stronger driver on the same wire won only 1.8 ps,
 so TB4 meets the limit by 0.3 ps. TB4 is not a clean run, and the head
-(``0f8fa23``) has not been built clean.
+(``0f8fa23``, and ``1f0cfac`` after it) has not been built clean.
+
+Logic power (T3) again: the Vt stage's setup floor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+RC9 missed the power cut by 0.02 mW. The Vt stage's own func view at
+slow had read the same worst setup as sign-off within 0.05 ps in RC7,
+RC8 and RC9 (19.3, 24.8 and 25.0 ps), while its floor kept 5 ps over the
+release's 20 ps. Commit ``1f0cfac`` sets the floor to 22 ps and adds a
+30 ps band. Trial TB5 ran the Vt and finish stages of that commit on TB4's
+ECO database on 4 threads. The swap run kept 15,084 swaps and ended at
+22.0 ps, and ``signoff run --only timing,power`` passed its nine checks
+with func setup +22.0 ps at SS, hold +7.6 ps and power 57.125 mW, so
+logic power 15.43 mW, 10.04% under 17.15 mW (TB4 15.46 mW). The cut is
+met by 0.007 mW, which routing noise in a clean run can take away.
 
 What is open after RC9
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -560,14 +574,15 @@ What is open after RC9
 * Release 1.2 is still RC7, which misses T1's insertion bound, T2's
   buffers under 30 ps, T3 and T4.
 * The head's flow, built clean, should give RC9's tree and routing and
-  TB4's ECO, since the stages up to detailed routing are unchanged and ran
-  alike in RC8 and RC9. TB4 meets T1 and T4 and the clock-path slew rule,
-  and misses T3 by 0.1 point (15.46 mW against 15.44 mW) and T2's
-  buffers under 30 ps (66 in RC9, from the ready inputs' window as in
+  TB5's ECO and Vt stages, since the stages up to detailed routing are
+  unchanged and ran alike in RC8 and RC9. TB5 meets T1, T3 (by 0.007 mW)
+  and T4 and the clock-path slew rule, and misses T2's buffers under
+  30 ps (66 in RC9, from the ready inputs' window as in
   RC7; T2 has had attempts T7, T8, RC7 and RC8). RC8, without the
-  late-branch step, met T3 at 15.42 mW. TB4 ran only the timing and power
-  checks and the own clock-tree script; RC9, which differs from it by two
-  cells' flavour and the Vt stage's swaps, passed every sign-off check.
+  late-branch step, met T3 at 15.42 mW. TB4 and TB5 ran only the timing
+  and power checks, and TB4 the own clock-tree script too; RC9, which
+  differs from them by two cells' flavour and the Vt stage's swaps, passed
+  every sign-off check.
 * The clock-path slew margin is 0.3 ps on TB4. The lasting fix is at the
   tree stage, where the mend reads a long leaf wire's slew at placement
   estimates far under its routed value.

@@ -18,12 +18,13 @@ order, with propagated clocks and on-chip variation, as the ECO's shift and
 capture runs do.
 
 1. The swap run times func at SS. It steps cells one flavour slower in
-   bands of cell slack (400, 250, 150, 100, 75, 60, 50, 40 and 35 ps), the
-   widest band first, in batches of 500 cells. A cell's slack is the worst
+   bands of cell slack (400, 250, 150, 100, 75, 60, 50, 40, 35 and 30 ps;
+   the 30 ps band since trial TB5 in ``release12.rst``), the widest band
+   first, in batches of 500 cells. A cell's slack is the worst
    setup slack at its data pins, so a register counts its launch and its
    capture paths. After each batch, a swap is undone where it takes a load
    pin past 95% of the 320 ps slew limit, or where an endpoint falls under
-   25 ps of setup or 5 ps of hold, or under its own slack before the swaps
+   22 ps of setup (25 ps in trial V1 and runs RC7 to RC9) or 5 ps of hold, or under its own slack before the swaps
    if it was already there. On a failing setup path the swapped cell with
    the longest stage goes back first. A cell that went back is not tried
    again, and a cell that stepped once may step again in a lower band.

@@ -109,7 +109,10 @@ SLVT (commit `0f8fa23`). On a copy of RC9's routed database (trial TB4)
 it brought the worst clock-path slew to 59.7 ps at SS, and the own
 clock-tree script, `signoff run --only timing,power` (func setup
 +25.0 ps, hold +8.2 ps) and the insertion bounds passed, with logic
-power 15.46 mW (9.9% lower). The head has not been built clean.
+power 15.46 mW (9.9% lower). The Vt stage's setup floor is now 22 ps
+(commit `1f0cfac`): on TB4's database (trial TB5) logic power came to
+15.43 mW (10.04% lower) with func setup +22.0 ps. The head has not been
+built clean, so these are trial figures.
 
 **Release 1.2** is commit `b9f6bea`, built in run RC7; its figures are
 recorded at commit `f8c7992` (`runs/release12.rst`). Release 1.1 was
