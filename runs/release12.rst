@@ -555,7 +555,7 @@ so TB4 meets the limit by 0.3 ps. TB4 is not a clean run, and the head
 (``0f8fa23``, and ``1f0cfac`` after it) has not been built clean.
 
 Logic power (T3) again: the Vt stage's setup floor
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 RC9 missed the power cut by 0.02 mW. The Vt stage's own func view at
 slow had read the same worst setup as sign-off within 0.05 ps in RC7,
