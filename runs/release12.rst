@@ -437,8 +437,8 @@ Clock spread (T1): faster branches above late registers
 
 RC7's latest registers moved from 28.5 ps after the mean at the tree stage
 to 45.7 ps once routed, so RC8's lone late register was likely to take clk
-past 75 ps once routed. Fixing it at the tree stage needed a tree-stage
-trial that the session had no time for, so the ECO's func run now reads
+past 75 ps once routed. A fix at the tree stage would have needed another
+tree-stage trial before the clean run, so the ECO's func run now reads
 every clk register's arrival at slow on the routed database, as sign-off
 measures it, and steps to SLVT each buffer or clock gate above a register
 more than 32 ps after the mean whose registers all lie more than 12 ps
