@@ -575,10 +575,11 @@ What is open after RC9
   buffers under 30 ps, T3 and T4.
 * The head's flow, built clean, should give RC9's tree and routing and
   TB5's ECO and Vt stages, since the stages up to detailed routing are
-  unchanged and ran alike in RC8 and RC9. TB5 meets T1, T3 (by 0.007 mW)
-  and T4 and the clock-path slew rule, and misses T2's buffers under
-  30 ps (66 in RC9, from the ready inputs' window as in
-  RC7; T2 has had attempts T7, T8, RC7 and RC8). RC8, without the
+  unchanged and ran alike in RC8 and RC9. TB4 met T1 and the clock-path
+  slew rule by the own clock-tree script, and TB5, which changed only
+  data cells and registers after it, met T3 (by 0.007 mW) and T4. Both
+  miss T2's buffers under 30 ps (66 in RC9, from the ready inputs' window
+  as in RC7; T2 has had attempts T7, T8, RC7, RC8 and RC9). RC8, without the
   late-branch step, met T3 at 15.42 mW. TB4 and TB5 ran only the timing
   and power checks, and TB4 the own clock-tree script too; RC9, which
   differs from them by two cells' flavour and the Vt stage's swaps, passed
