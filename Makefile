@@ -173,6 +173,7 @@ power-sources: $(RESULTS)/2_floorplan.odb
 ci: ci-flow check-floorplan
 	python3 model/test_model.py
 	tests/xcheck/run.sh
+	tests/endpoints/run.sh
 	signoff run signoff/dieppe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) --no-print-directory macros
 	signoff run signoff/dieppe.toml --early $(RESULTS)/3_1_scan_stitch.odb --out build/signoff/ci.early

@@ -31,13 +31,15 @@ foreach line $unmatched {
 }
 
 # Look for endpoints that no constraint reaches
+# A warning whose count can't be read fails the check.
+source [file dirname [info script]]/unconstrained_endpoints.tcl
 estimate_parasitics -placement
-utl::teeStringBegin
-check_setup -unconstrained_endpoints
-set log [utl::teeStringEnd]
-set unconstrained 0
-regexp {There are (\d+) unconstrained endpoints} $log -> unconstrained
-verdict constrained_endpoints [expr { $unconstrained == 0 }] "$unconstrained unconstrained endpoints"
+lassign [unconstrained_endpoints] unconstrained unread
+verdict constrained_endpoints [expr { $unconstrained == 0 && [llength $unread] == 0 }] \
+  "$unconstrained unconstrained endpoints, [llength $unread] warnings unread"
+foreach line $unread {
+  puts "  $line"
+}
 if { $unconstrained > 0 } {
   check_setup -unconstrained_endpoints -verbose
 }

@@ -138,7 +138,10 @@ make ci
 
 It synthesizes the full design, places it through global placement and
 scan stitching, holds the placed database to the floorplan and scan targets,
-runs the reference model's self-checks and the four-state simulation, and
+runs the reference model's self-checks, the four-state simulation and
+the endpoint-count test (`tests/endpoints/run.sh`, which feeds the flow check
+netlists with one and two unconstrained endpoints and a warning without a
+count, and expects each to fail the check), and
 runs `signoff` on the lock, the design, the testbench, its coverage and its
 mutants, and in its early mode on the placed database. Coverage is part of
 it from RTL freeze on.
@@ -175,7 +178,7 @@ moved sign-off figure. How to use the views is in `doc/integration.rst`.
 | `sim/` | simulation models of the four SRAM macros |
 | `model/` | reference model and test-case generator |
 | `tb/` | self-checking top-level testbench |
-| `tests/` | generated test cases, scan shift simulation, four-state check |
+| `tests/` | generated test cases, scan shift simulation, four-state check, endpoint-count test |
 | `sdc/` | constraints of the flow and of the func, shift and capture modes |
 | `flow/` | synthesis settings and the Tcl stages of the physical flow |
 | `scripts/` | floorplan check, macro Liberty preparation, own sign-off scripts |
