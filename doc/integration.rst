@@ -571,10 +571,10 @@ A core reset alone clears every core register, including ``FIELD_SIZE``,
 ``INTRA_THRESHOLD``, the status and the BIST controller. From the moment it
 asserts it holds ``win_tready``, ``seed_tready``, ``luma_tvalid`` and
 ``vec_valid`` low, so a stream transfer can still complete at the first
-clock edge after the assertion and never later. A register access to the
-core that is in flight ends with ``reg_err``, and every access to a core
-register answers ``reg_err`` until three ``reg_clk`` edges after the core's
-release. After a core reset the refiner expects the first window load and
+clock edge after the assertion and never later. How a register access to
+the core ends when the reset asserts, and when core registers answer again
+after its release, is given in the interface's Register port section.
+After a core reset the refiner expects the first window load and
 the first seed of a new field, so every upstream unit must restart its
 stream there.
 
@@ -660,8 +660,7 @@ Start-up
 
 1. Assert ``rst_n`` and ``reg_rst_n`` for at least 16 ns with the clocks
    running, then release them.
-2. Run the memory BIST if you need it (next section). It destroys the
-   memory contents, so reset the core afterwards.
+2. Run the memory BIST if you need it (next section).
 3. Write ``FIELD_SIZE`` if the format is not 1080i, and
    ``INTRA_THRESHOLD`` if the default does not suit.
 4. Start the window loads, the seeds and the output streams of the first
@@ -685,7 +684,8 @@ testbench.
    a wrong word.
 4. Read ``BIST_SIGNATURE0`` to ``12`` (0x10 to 0x1C) and compare them with
    the table.
-5. Reset the core before you start any traffic.
+5. A BIST started after a core reset and before any traffic needs no
+   reset after it. After any other BIST, reset the core before traffic.
 
 .. list-table::
    :header-rows: 1

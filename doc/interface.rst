@@ -255,6 +255,7 @@ is low while the buffer that the next load would fill is still in use, and
 while the core is in reset. A stripe beat takes two cycles, so the DMA can
 send a whole load in 1,133 cycles. A load whose ``win_tlast`` does not fall on its
 1,079th beat, or whose first beat lacks ``win_tuser``, sets
+``STATUS.order_error``. A ``win_tuser`` on any later beat also sets
 ``STATUS.order_error``. The refiner then counts beats as specified and does
 not resynchronize.
 
@@ -272,7 +273,11 @@ Each beat holds the two half-pel seed vectors of one macroblock, signed:
 ``s1y`` in ``[63:48]``. A field has ``ceil(H/2)`` macroblock rows of ``8W``
 seeds. ``seed_tlast`` marks the last seed of each row and ``seed_tuser`` the
 first seed of each field. A ``seed_tlast`` in the wrong place sets
-``STATUS.order_error``.
+``STATUS.order_error``. The check restarts its row count at every
+``seed_tlast``, so after a misplaced mark ``order_error`` can be set again in
+later rows and fields until a core reset. The refiner counts seeds itself,
+so the data is not affected. ``seed_tuser`` is not checked. It marks the
+seed at which ``W`` is taken for the ``seed_tlast`` check.
 
 ``seed_tready`` is low while the ring of 128 entries is full, and while the
 core is in reset.
@@ -315,7 +320,10 @@ One word for each block, in block raster order:
 ``vec_ready`` acts in the cycle in which it is sampled, like
 ``luma_tready``. The vector link and luma out are independent: either may
 stall while the other runs, and the refiner stops only when a block's
-results cannot be handed to both.
+results cannot be handed to both. With ``vec_ready`` held low from word
+``n``, luma out still presents blocks ``n + 1`` and ``n + 2``. With
+``luma_tready`` held low from block ``n``, the vector link still presents
+word ``n + 1``. The refiner then stops.
 
 
 Register port
@@ -358,9 +366,14 @@ access from the next cycle on. Only one access is in flight at a time.
      - ``STATUS``
      - R, W1C
      - 0x00000001
-     - bit 0 ``idle`` (no block in progress and no window held), bit 1
-       ``order_error`` (sticky, write 1 to clear), bit 2 ``bist_busy``,
-       bit 3 ``bist_done``, bit 4 ``bist_fail``
+     - bit 0 ``idle``, bit 1 ``order_error`` (sticky, write 1 to clear),
+       bit 2 ``bist_busy``, bit 3 ``bist_done``, bit 4 ``bist_fail``.
+       ``idle``: no block in progress and no complete window waiting or in
+       use. A block counts as completed, here and in ``BLOCK_COUNT``, once
+       its results are in the output registers. A window load still
+       arriving and seeds in the ring do not clear it. ``bist_done`` clears
+       when a BIST starts and at a core reset. Writes to bits other than
+       ``order_error`` are ignored.
    * - 0x07
      - ``BLOCK_COUNT``
      - R
@@ -389,16 +402,24 @@ completes with ``reg_err`` at 1 while the core is in reset.
 
 Reserved bits are ignored on a write and read as 0. A write, or any access
 that ends with an error, returns ``reg_rdata`` 0. ``BIST_CONTROL`` reads as
-0. An access to a core register takes about five ``reg_clk`` cycles.
+0. An access to a core register completes at the fifth ``reg_clk`` edge
+after the edge that takes its request, or at the sixth when a synchronizer
+resolves late. An access to ``ID`` completes at the next edge. After
+``reg_rst_n`` rises, the port takes a request from the third ``reg_clk``
+edge on.
 
-When the core reset asserts while an access is in flight, the access ends
-with ``reg_err`` unless the core had already answered it, in which case it
-may still complete normally at the next ``reg_clk`` edge. Either outcome is
-allowed. Core registers answer with ``reg_err`` until three ``reg_clk`` edges
-after the core's synchronized reset has been released.
+When ``rst_n`` falls while an access to a core register is in flight, the
+access completes by the third ``reg_clk`` edge after the fall: normally, at
+the first or second edge, if the core had already answered it, and
+otherwise with ``reg_err``. An access to a core register whose request is
+taken at one of the first three ``reg_clk`` edges after ``rst_n`` rises ends
+with ``reg_err``. One taken at the fifth edge or later is served, and at the
+fourth either.
 
 ``FIELD_SIZE`` written while a field runs takes effect at the start of the
-next field. A write of ``W`` outside 1 to 15 or ``H`` outside 1 to 135
+next field. Write it before the next field's first seed, because that
+field's ``seed_tlast`` marks are checked against the ``W`` held when its
+first seed is taken. A write of ``W`` outside 1 to 15 or ``H`` outside 1 to 135
 completes with ``reg_err`` and changes nothing.
 
 
@@ -433,7 +454,8 @@ and ``seed_tready`` are low, from the cycle after the start, and the
 refiner starts no block. A beat taken in the cycle of the start is written
 after the BIST ends. A block already in progress when the BIST starts gives
 undefined results. The memory
-contents are lost, so you must start it after a core reset and before any
-traffic, or reset the core after it. A second write to ``BIST_CONTROL``
+contents are lost. A BIST started after a core reset and before any traffic
+needs no reset after it. After any other BIST, reset the core before
+traffic. Any write to ``BIST_CONTROL``
 while ``bist_busy`` is 1 completes with ``reg_err`` and is ignored. Every
 register stays readable during the BIST.

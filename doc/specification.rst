@@ -385,9 +385,9 @@ A core reset alone:
   controller (memory contents are kept but no longer valid)
 * holds ``win_tready``, ``seed_tready``, ``luma_tvalid`` and ``vec_valid``
   low from the moment it asserts, so no stream transfer completes after it
-* ends a register access already in flight to the core with ``reg_err``,
-  and answers every access to a core register with ``reg_err`` until the
-  reset has been released and synchronized
+* ends a register access in flight to the core, and answers accesses to
+  core registers just after its release, as the interface's Register port
+  section gives
 
 After a core reset, the refiner expects the first window load and the first
 seed of a new field, and each upstream unit must restart its stream there.
@@ -515,8 +515,9 @@ Control timing
   last starts. The vector word of a block is handed to ``vector_out`` about
   11 cycles before its luma lines are handed to ``luma_out``, and
   ``block_done`` pulses when the luma lines are ready. The next block starts
-  only once both result registers are free, so a stalled output stream
-  stops the refiner after at most one block.
+  only once both result registers are free. How many results each output
+  still presents after the other stalls is given in the interface's Vector
+  link section.
 
 
 RTL freeze
