@@ -79,7 +79,8 @@
       "+test=reset_offsets",
       "+test=reset_both",
       "+test=registers",
-      "+test=channels"
+      "+test=channels",
+      "+test=idle_window"
     ]
   },
   "spec": "doc/specification.rst",

@@ -31,6 +31,10 @@ Testbench runs
    * - ``late_window``
      - window loads and seeds that arrive late, so the refiner waits on a
        buffer swap
+   * - ``idle_window``
+     - ``STATUS.idle`` reads 1 while the first window load arrives, 0 once it
+       is complete and waits for its seeds, 0 while the blocks run, and 1
+       again after the last block's results
    * - ``bist``
      - memory BIST through the register port, the 13 signatures, register
        access during the BIST, no stream beat taken while it runs
@@ -72,6 +76,10 @@ Other checks
      - ``python3 model/test_model.py`` (``--all-mutants``)
    * - four-state simulation: no control output unknown after reset
      - ``tests/xcheck/run.sh``
+   * - unconstrained-endpoint count of the flow checks, shown to fail on
+       netlists with one and two open endpoints and on a warning without a
+       count
+     - ``tests/endpoints/run.sh``
    * - scan shift through every chain of the stitched or the final
        netlist, each chain moving only on its own phase
      - ``tests/scan/run.sh``

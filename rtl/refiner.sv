@@ -239,12 +239,12 @@ module refiner
     .block_done          (block_done)
   );
 
-  // Report idle once no block, window or result is held
+  // Report idle once no block, full window or result is held
   always_ff @(posedge core_clock) begin
     if (!core_reset_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= ~busy & ~window_held & ~pending & ~luma_block_valid & ~vec_block_valid;
+      idle <= ~busy & ~window_held & ~|window_full & ~pending & ~luma_block_valid & ~vec_block_valid;
     end
   end
 

@@ -1126,6 +1126,128 @@ module dieppe_tb;
     assert (interval_waits > 0) else fail("the refiner never waited for a late window load");
   endtask
 
+  // Field 0 of the fractions case (W 1, H 2, parity 0) gives the data. Its
+  // first window load is sent alone, with no seed, so the full buffer waits
+  // for its blocks and idle must read 0. The seeds and the field's second
+  // load then follow, and every result is checked against the case files.
+  task automatic test_idle_window();
+    int     order [$];
+    int     first_beat;
+    int     first_seed;
+    int     seeds;
+    int     blocks;
+    int     marks;
+    int     busy_reads;
+    int     polls;
+    longint limit;
+
+    // check the framing of the case's load and seeds
+    first_beat = field_window_start[0];
+    first_seed = field_seed_start[0];
+    seeds = field_seed_start[1] - first_seed;
+    blocks = field_vector_start[1] - field_vector_start[0];
+    marks = 0;
+    for (int i = 0; i < LOAD_BEATS; i++) begin
+      marks += int'(window_memory[first_beat + i][128]);
+    end
+    if (field_size_value[0] != 32'h0000_0201 || window_memory[first_beat][129] !== 1'b1
+        || window_memory[first_beat][127:0] !== 128'h1 || window_memory[first_beat + LOAD_BEATS - 1][128] !== 1'b1
+        || marks != 1) begin
+      fail_now($sformatf("case %s field 0: not a W 1, H 2 field whose first load starts a parity 0 field and ends on beat %0d",
+                         field_case[0], LOAD_BEATS - 1));
+      return;
+    end
+    for (int i = 0; i < seeds; i++) begin
+      if (seed_memory[first_seed + i][65:64] !== {i == 0, (i + 1) % (8 * field_windows[0]) == 0}) begin
+        fail_now($sformatf("case %s field 0: seed %0d has seed_tuser/seed_tlast %b", field_case[0], i,
+                           seed_memory[first_seed + i][65:64]));
+        return;
+      end
+    end
+
+    // set FIELD_SIZE 0x201 and the case's threshold
+    program_field(0);
+    register_read_expect(ADDR_STATUS, 32'h1, "STATUS before the first window load");
+
+    // send the first load and hold every seed back
+    note($sformatf("first window load of field 0 (%0d beats), no seed", LOAD_BEATS));
+    seed_pause_at = first_seed;
+    order = {0};
+    streams_play(order, 1);
+
+    // read STATUS while the load arrives
+    wait (window_next >= first_beat + LOAD_BEATS / 2);
+    register_access(1'b0, ADDR_STATUS, '0);
+    if (window_next >= first_beat + LOAD_BEATS) begin
+      fail_now("testbench: the window load ended before the STATUS read did");
+      return;
+    end
+    assert (!reg_error && reg_read_data[0])
+      else fail($sformatf("STATUS %08h (reg_err %b) while a window load arrives: idle is 0", reg_read_data, reg_error));
+    note($sformatf("STATUS %08h at window beat %0d", reg_read_data, window_next - first_beat));
+
+    // stop the window source behind the last beat
+    wait (window_next == first_beat + LOAD_BEATS);
+    window_stopped = 1'b1;
+
+    // expect idle 0 once the load has waited 100 cycles
+    core_cycles(100);
+    if (window_taken != LOAD_BEATS || seed_taken != 0) begin
+      fail_now($sformatf("testbench: %0d window beats and %0d seeds taken, not one load and no seed",
+                         window_taken, seed_taken));
+      return;
+    end
+    register_access(1'b0, ADDR_STATUS, '0);
+    assert (!reg_error && !reg_read_data[0])
+      else fail($sformatf("STATUS %08h (reg_err %b) 100 cycles after a whole window load with no seed: idle is 1 with the window held for its blocks",
+                          reg_read_data, reg_error));
+    note($sformatf("STATUS %08h 100 cycles after the last window beat", reg_read_data));
+
+    // release the seeds and the second load
+    note($sformatf("%0d seeds and the second window load of field 0 follow", seeds));
+    seed_pause_at = -1;
+    window_stopped = 1'b0;
+
+    // read STATUS until every result is out
+    busy_reads = 0;
+    limit = cycle + 500 * blocks + STALL_LIMIT;
+    while (luma_slot < playlist_length || vector_slot < playlist_length) begin
+      register_access(1'b0, ADDR_STATUS, '0);
+      if (vector_checked < blocks) begin
+        assert (!reg_error && !reg_read_data[0])
+          else fail($sformatf("STATUS %08h (reg_err %b) with %0d of %0d vector words out: idle is 1 while blocks run",
+                              reg_read_data, reg_error, vector_checked, blocks));
+        busy_reads += int'(vector_checked > 0);
+      end
+      if (cycle > limit) begin
+        fail_now($sformatf("only %0d vector words and %0d luma beats out %0d cycles after the seeds were released",
+                           vector_checked, luma_checked, 500 * blocks + STALL_LIMIT));
+        return;
+      end
+      reg_cycles(8);
+    end
+    note($sformatf("%0d STATUS reads with idle 0 between the first and the last vector word", busy_reads));
+    assert (busy_reads > 0) else fail("no STATUS read fell between the first and the last vector word");
+
+    // poll for idle behind the last luma beat
+    polls = 0;
+    do begin
+      register_access(1'b0, ADDR_STATUS, '0);
+      polls++;
+    end while ((reg_error || !reg_read_data[0]) && polls < 16);
+    if (reg_error || !reg_read_data[0]) begin
+      fail_now($sformatf("STATUS %08h (reg_err %b) after %0d reads once every result is out: idle still 0",
+                         reg_read_data, reg_error, polls));
+      return;
+    end
+    note($sformatf("STATUS %08h at read %0d after the last luma beat", reg_read_data, polls));
+
+    // drain the outputs, then check STATUS and BLOCK_COUNT
+    streams_wait();
+    register_read_expect(ADDR_STATUS, 32'h1, "STATUS after the field");
+    register_read_expect(ADDR_BLOCK_COUNT, 32'(blocks), "BLOCK_COUNT");
+  endtask
+
   function automatic logic [31:0] signature_step(input logic [31:0] signature, input logic [127:0] word);
     logic [31:0] fold;
     fold = word[31:0] ^ word[63:32] ^ word[95:64] ^ word[127:96];
@@ -1753,7 +1875,7 @@ module dieppe_tb;
       "fractions": cases = {"fractions"};
       "modes": cases = {"modes"};
       "bist": cases = {"small"};
-      "reg_reset": cases = {"fractions"};
+      "reg_reset", "idle_window": cases = {"fractions"};
       "core_reset", "reset_offsets", "reset_both", "registers": cases = {"small", "fractions"};
       "channels": cases = {"workload", "fractions", "modes", "small"};
       default: cases = {"workload"};
@@ -1773,6 +1895,7 @@ module dieppe_tb;
       "fractions": test_fractions();
       "modes": test_modes();
       "late_window": test_late_window();
+      "idle_window": test_idle_window();
       "bist": test_bist();
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
