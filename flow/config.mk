@@ -69,7 +69,6 @@ export MACRO_ROWS_HALO = 1
 export M7_STRAP_PITCH = 10.8
 export MESH_PITCH = 6
 export BUMP_PITCH = 50
-export BUMP_OFFSET = 25
 export BUMP_SIZE = 16
 
 # Placement

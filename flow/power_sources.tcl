@@ -6,7 +6,6 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
 set pitch [expr { round($::env(BUMP_PITCH) * $dbu) }]
-set offset [expr { round($::env(BUMP_OFFSET) * $dbu) }]
 set reach [expr { round($::env(BUMP_SIZE) * $dbu / 2) }]
 
 # Collect the M9 straps of each rail, west to east
@@ -23,15 +22,26 @@ foreach net {VDD VSS} {
   dict set straps $net [lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }]
 }
 
-# Feed each strap under a bump's footprint at the bump's centre row. VDD
-# bumps start one offset in from the die corner, and VSS bumps sit one
-# offset further in both directions.
+# Lay one bump array of the pitch over the die, centred, with VDD and VSS
+# on alternate sites (VDD at the corners). Each bump feeds every strap of
+# its rail under its pad, level with the pad's centre.
+set columns [expr { int(([$die dx] - 2 * $reach) / $pitch) + 1 }]
+set rows [expr { int(([$die dy] - 2 * $reach) / $pitch) + 1 }]
+set x0 [expr { [$die xMin] + ([$die dx] - ($columns - 1) * $pitch) / 2 }]
+set y0 [expr { [$die yMin] + ([$die dy] - ($rows - 1) * $pitch) / 2 }]
 set lines {}
 lappend lines "\[power\]"
-foreach net {VDD VSS} start [list $offset [expr { 2 * $offset }]] {
+foreach net {VDD VSS} parity {0 1} {
   set points {}
-  for { set y $start } { $y < [$die yMax] } { incr y $pitch } {
-    for { set x $start } { $x < [$die xMax] } { incr x $pitch } {
+  set bumps 0
+  for { set row 0 } { $row < $rows } { incr row } {
+    for { set column 0 } { $column < $columns } { incr column } {
+      if { ($row + $column) % 2 != $parity } {
+        continue
+      }
+      incr bumps
+      set x [expr { $x0 + $column * $pitch }]
+      set y [expr { $y0 + $row * $pitch }]
       foreach box [dict get $straps $net] {
         if { [$box xMax] < $x - $reach || [$box xMin] > $x + $reach || [$box yMin] > $y || [$box yMax] < $y } {
           continue
@@ -41,7 +51,7 @@ foreach net {VDD VSS} start [list $offset [expr { 2 * $offset }]] {
       }
     }
   }
-  puts "power_sources: $net has [llength $points] feed points"
+  puts "power_sources: $net has $bumps bumps of a $columns x $rows array, [llength $points] feed points"
   lappend lines "sources.$net = \[\n  [join $points ",\n  "],\n\]"
 }
 

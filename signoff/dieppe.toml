@@ -43,43 +43,29 @@ lib = "build/macros/fakeram7_128x64.lib"
 model = ["sim/fakeram7_128x64.sv"]
 
 # Power
-# VDD bumps stand at (25 + 50i, 25 + 50j) um from the die's origin, and VSS
-# bumps 25 um further in x and y. Each bump feeds the M9 straps of its net
-# that pass under its 16 um pad, level with the pad's centre.
+# The bumps form one array on a 50 um pitch, 5 x 3 sites centred on the
+# die, with VDD on the corner sites and VSS on the others, so that every
+# bump's nearest neighbours are of the other rail. Each bump feeds the M9
+# straps of its net that pass under its 16 um pad, level with the pad's
+# centre. flow/power_sources.tcl writes these points from the floorplan.
 [power]
 sources.VDD = [
-  ["M9", 18.660, 25.000], ["M9", 24.660, 25.000], ["M9", 30.660, 25.000],
-  ["M9", 66.660, 25.000], ["M9", 72.660, 25.000], ["M9", 78.660, 25.000],
-  ["M9", 120.660, 25.000], ["M9", 126.660, 25.000], ["M9", 132.660, 25.000],
-  ["M9", 168.660, 25.000], ["M9", 174.660, 25.000], ["M9", 180.660, 25.000],
-  ["M9", 216.660, 25.000], ["M9", 222.660, 25.000], ["M9", 228.660, 25.000],
-  ["M9", 18.660, 75.000], ["M9", 24.660, 75.000], ["M9", 30.660, 75.000],
-  ["M9", 66.660, 75.000], ["M9", 72.660, 75.000], ["M9", 78.660, 75.000],
-  ["M9", 120.660, 75.000], ["M9", 126.660, 75.000], ["M9", 132.660, 75.000],
-  ["M9", 168.660, 75.000], ["M9", 174.660, 75.000], ["M9", 180.660, 75.000],
-  ["M9", 216.660, 75.000], ["M9", 222.660, 75.000], ["M9", 228.660, 75.000],
-  ["M9", 18.660, 125.000], ["M9", 24.660, 125.000], ["M9", 30.660, 125.000],
-  ["M9", 66.660, 125.000], ["M9", 72.660, 125.000], ["M9", 78.660, 125.000],
-  ["M9", 120.660, 125.000], ["M9", 126.660, 125.000], ["M9", 132.660, 125.000],
-  ["M9", 168.660, 125.000], ["M9", 174.660, 125.000], ["M9", 180.660, 125.000],
-  ["M9", 216.660, 125.000], ["M9", 222.660, 125.000], ["M9", 228.660, 125.000],
+  ["M9", 24.660, 32.485], ["M9", 30.660, 32.485], ["M9", 36.660, 32.485],
+  ["M9", 126.660, 32.485], ["M9", 132.660, 32.485], ["M9", 138.660, 32.485],
+  ["M9", 222.660, 32.485], ["M9", 228.660, 32.485], ["M9", 234.660, 32.485],
+  ["M9", 72.660, 82.485], ["M9", 78.660, 82.485], ["M9", 84.660, 82.485],
+  ["M9", 174.660, 82.485], ["M9", 180.660, 82.485], ["M9", 186.660, 82.485],
+  ["M9", 24.660, 132.485], ["M9", 30.660, 132.485], ["M9", 36.660, 132.485],
+  ["M9", 126.660, 132.485], ["M9", 132.660, 132.485], ["M9", 138.660, 132.485],
+  ["M9", 222.660, 132.485], ["M9", 228.660, 132.485], ["M9", 234.660, 132.485],
 ]
 sources.VSS = [
-  ["M9", 45.660, 50.000], ["M9", 51.660, 50.000], ["M9", 57.660, 50.000],
-  ["M9", 93.660, 50.000], ["M9", 99.660, 50.000], ["M9", 105.660, 50.000],
-  ["M9", 141.660, 50.000], ["M9", 147.660, 50.000], ["M9", 153.660, 50.000],
-  ["M9", 195.660, 50.000], ["M9", 201.660, 50.000], ["M9", 207.660, 50.000],
-  ["M9", 243.660, 50.000], ["M9", 249.660, 50.000], ["M9", 255.660, 50.000],
-  ["M9", 45.660, 100.000], ["M9", 51.660, 100.000], ["M9", 57.660, 100.000],
-  ["M9", 93.660, 100.000], ["M9", 99.660, 100.000], ["M9", 105.660, 100.000],
-  ["M9", 141.660, 100.000], ["M9", 147.660, 100.000], ["M9", 153.660, 100.000],
-  ["M9", 195.660, 100.000], ["M9", 201.660, 100.000], ["M9", 207.660, 100.000],
-  ["M9", 243.660, 100.000], ["M9", 249.660, 100.000], ["M9", 255.660, 100.000],
-  ["M9", 45.660, 150.000], ["M9", 51.660, 150.000], ["M9", 57.660, 150.000],
-  ["M9", 93.660, 150.000], ["M9", 99.660, 150.000], ["M9", 105.660, 150.000],
-  ["M9", 141.660, 150.000], ["M9", 147.660, 150.000], ["M9", 153.660, 150.000],
-  ["M9", 195.660, 150.000], ["M9", 201.660, 150.000], ["M9", 207.660, 150.000],
-  ["M9", 243.660, 150.000], ["M9", 249.660, 150.000], ["M9", 255.660, 150.000],
+  ["M9", 75.660, 32.485], ["M9", 81.660, 32.485], ["M9", 87.660, 32.485],
+  ["M9", 177.660, 32.485], ["M9", 183.660, 32.485], ["M9", 27.660, 82.485],
+  ["M9", 33.660, 82.485], ["M9", 123.660, 82.485], ["M9", 129.660, 82.485],
+  ["M9", 135.660, 82.485], ["M9", 225.660, 82.485], ["M9", 231.660, 82.485],
+  ["M9", 237.660, 82.485], ["M9", 75.660, 132.485], ["M9", 81.660, 132.485],
+  ["M9", 87.660, 132.485], ["M9", 177.660, 132.485], ["M9", 183.660, 132.485],
 ]
 
 # Scan

@@ -28,10 +28,7 @@ parser.add_argument("--signoff-report", default=str(ROOT / "build/signoff/dieppe
                     help="signoff's report.json, read for power_mw when --functional-mw is not given")
 parser.add_argument("--sdc", default=str(ROOT / "sdc/dieppe_shift.sdc"), help="shift-mode constraints")
 parser.add_argument("--sources", default=str(ROOT / "signoff/dieppe.toml"),
-                    help="signoff configuration whose power.sources give the feed points; without them, bumps are placed by pitch")
-parser.add_argument("--bump-pitch", type=float, default=50.0)
-parser.add_argument("--bump-offset", type=float, default=25.0)
-parser.add_argument("--bump-size", type=float, default=16.0)
+                    help="signoff configuration whose power.sources give the feed points")
 parser.add_argument("--cycles", type=int, default=800, help="test_clk cycles in the recorded window")
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--threads", type=int, default=4)
@@ -69,20 +66,18 @@ try:
     sources = tomllib.loads(Path(args.sources).read_text()).get("power", {}).get("sources", {})
 except (OSError, tomllib.TOMLDecodeError) as error:
     cannot_run(f"{args.sources} does not read as a configuration ({error})")
-if sources:
-    if set(sources) != {"VDD", "VSS"}:
-        cannot_run(f"power.sources in {args.sources} names {sorted(sources)}, not VDD and VSS")
-    rows = []
-    for net, listed in sources.items():
-        for point in listed:
-            if not (isinstance(point, list) and len(point) == 3 and point[0] == "M9"):
-                cannot_run(f"power.sources.{net} holds {point}, not a point on M9")
-            rows.append(f"{net} M9 {float(point[1])} {float(point[2])}")
-    points_file.write_text("\n".join(rows) + "\n")
-    print(f"shift_ir: {len(rows)} feed points from power.sources in {args.sources}")
-else:
-    points_file = None
-    print(f"shift_ir: {args.sources} gives no power.sources, so bumps stand every {args.bump_pitch:g} um from the die corner")
+if not sources:
+    cannot_run(f"{args.sources} gives no power.sources")
+if set(sources) != {"VDD", "VSS"}:
+    cannot_run(f"power.sources in {args.sources} names {sorted(sources)}, not VDD and VSS")
+rows = []
+for net, listed in sources.items():
+    for point in listed:
+        if not (isinstance(point, list) and len(point) == 3 and point[0] == "M9"):
+            cannot_run(f"power.sources.{net} holds {point}, not a point on M9")
+        rows.append(f"{net} M9 {float(point[1])} {float(point[2])}")
+points_file.write_text("\n".join(rows) + "\n")
+print(f"shift_ir: {len(rows)} feed points from power.sources in {args.sources}")
 functional_mw = args.functional_mw
 if functional_mw is None:
     try:
@@ -168,10 +163,7 @@ environment = os.environ | {
     "SHIFT_IR_VCDS": " ".join(map(str, windows)),
     "SHIFT_IR_SCOPE": "shift_bench/dut",
     "SHIFT_IR_OUT": str(out),
-    "SHIFT_IR_POINTS": str(points_file) if points_file else "",
-    "SHIFT_IR_BUMP_PITCH": str(args.bump_pitch),
-    "SHIFT_IR_BUMP_OFFSET": str(args.bump_offset),
-    "SHIFT_IR_BUMP_SIZE": str(args.bump_size),
+    "SHIFT_IR_POINTS": str(points_file),
 }
 log = run(["openroad", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", str(ROOT / "scripts/ir/shift_ir.tcl")],
           out / "openroad.log", env=environment)
@@ -251,7 +243,7 @@ lines = [
     "Grid",
     "  sheet resistance (ohm/sq)      " + ", ".join(f"{layer} {float(value):.3f}" for layer, value in layers.items()),
     "  feed points on M9              " + ", ".join(f"{net} {points}" for net, points in fed.items())
-    + (f", from {args.sources}" if points_file else f", bumps every {args.bump_pitch:g} um from the die corner"),
+    + f", from {args.sources}",
     f"  The solver ran at the shift power. The grid is linear, so each drop is scaled by {scale:.3f} to the IR target power.",
     "",
 ]

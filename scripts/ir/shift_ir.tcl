@@ -123,38 +123,15 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# Take the feed points
-# signoff's own points are used where they are given. Otherwise each bump
-# feeds every M9 strap of its rail under its footprint, level with its
-# centre, with VDD bumps one offset in from the die's corner and VSS bumps
-# one offset further in x and y.
+# Take signoff's feed points
 set points {VDD {} VSS {}}
-if {$::env(SHIFT_IR_POINTS) ne ""} {
-  set stream [open $::env(SHIFT_IR_POINTS)]
-  foreach line [split [read $stream] \n] {
-    if {[regexp {^(VDD|VSS) M9 ([-0-9.]+) ([-0-9.]+)$} $line -> net_name x y]} {
-      dict lappend points $net_name [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
-    }
-  }
-  close $stream
-} else {
-  set pitch [expr {round($::env(SHIFT_IR_BUMP_PITCH) * $dbu)}]
-  set offset [expr {round($::env(SHIFT_IR_BUMP_OFFSET) * $dbu)}]
-  set reach [expr {round($::env(SHIFT_IR_BUMP_SIZE) * $dbu / 2)}]
-  set die [$block getDieArea]
-  foreach net_name {VDD VSS} start [list $offset [expr {2 * $offset}]] {
-    for {set y [expr {[$die yMin] + $start}]} {$y < [$die yMax]} {incr y $pitch} {
-      for {set x [expr {[$die xMin] + $start}]} {$x < [$die xMax]} {incr x $pitch} {
-        foreach strap [dict get $straps $net_name] {
-          lassign $strap x1 y1 x2 y2
-          if {$x2 >= $x - $reach && $x1 <= $x + $reach && $y1 <= $y && $y2 >= $y} {
-            dict lappend points $net_name [list [expr {($x1 + $x2) / 2}] $y]
-          }
-        }
-      }
-    }
+set stream [open $::env(SHIFT_IR_POINTS)]
+foreach line [split [read $stream] \n] {
+  if {[regexp {^(VDD|VSS) M9 ([-0-9.]+) ([-0-9.]+)$} $line -> net_name x y]} {
+    dict lappend points $net_name [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
   }
 }
+close $stream
 
 # Analyze each rail from its feed points
 # Each point feeds a square of its strap's width, as signoff's check does.
