@@ -579,7 +579,28 @@ commit ``2caee2d``, for the change below:
 
 The buffer changes no function: ``held_test_mode`` equals ``test_mode``.
 
-From commit ``2caee2d`` on, a change to ``rtl/`` is made only as an
+For release 1.3 the freeze moved to commit ``cc75eec``, for one change that
+a new layout carries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+     - reason
+   * - ``refiner``
+     - ``STATUS.idle`` also requires both window buffers' full flags to be
+       clear
+     - ``idle`` read 1 while a complete window waited in its buffer for
+       its seeds, because the seeder marks a window as held only once its
+       first block starts. The bench's ``idle_window`` run fails without
+       the change
+
+The change touches only the status bit's logic. The bench's other runs
+pass on the changed RTL, and the workload run measures 108 cycles as
+before.
+
+From commit ``cc75eec`` on, a change to ``rtl/`` is made only as an
 engineering change order: a patch that the flow applies to a copy, with
 the frozen RTL left as it is, so that the signed-off database can be
 rebuilt.
