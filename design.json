@@ -79,8 +79,7 @@
       "+test=reset_offsets",
       "+test=reset_both",
       "+test=registers",
-      "+test=channels",
-      "+test=idle_window"
+      "+test=channels"
     ]
   },
   "spec": "doc/specification.rst",

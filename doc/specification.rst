@@ -593,7 +593,7 @@ a new layout carries:
        clear
      - ``idle`` read 1 while a complete window waited in its buffer for
        its seeds, because the seeder marks a window as held only once its
-       first block starts. The bench's ``idle_window`` run fails without
+       first block starts. The bench's ``reg_reset`` run fails without
        the change
 
 The change touches only the status bit's logic. The bench's other runs

@@ -31,10 +31,6 @@ Testbench runs
    * - ``late_window``
      - window loads and seeds that arrive late, so the refiner waits on a
        buffer swap
-   * - ``idle_window``
-     - ``STATUS.idle`` reads 1 while the first window load arrives, 0 once it
-       is complete and waits for its seeds, 0 while the blocks run, and 1
-       again after the last block's results
    * - ``bist``
      - memory BIST through the register port, the 13 signatures, register
        access during the BIST, no stream beat taken while it runs
@@ -42,7 +38,10 @@ Testbench runs
      - ``rst_n`` alone in mid-traffic at the minimum length and longer, an
        access in flight, accesses during and just after the reset
    * - ``reg_reset``
-     - ``reg_rst_n`` alone in mid-access, the core keeps working
+     - first, from power-up, ``STATUS.idle`` reads 1 while the first window
+       load arrives, 0 once it is complete and waits for its seeds, 0 while
+       the blocks run and 1 after the last result; then, after a core
+       reset, ``reg_rst_n`` alone in mid-access, the core keeps working
    * - ``reset_offsets``
      - each reset asserted at several offsets inside a cycle with every
        handshake pending, none completing afterwards

@@ -1875,7 +1875,7 @@ module dieppe_tb;
       "fractions": cases = {"fractions"};
       "modes": cases = {"modes"};
       "bist": cases = {"small"};
-      "reg_reset", "idle_window": cases = {"fractions"};
+      "reg_reset": cases = {"fractions"};
       "core_reset", "reset_offsets", "reset_both", "registers": cases = {"small", "fractions"};
       "channels": cases = {"workload", "fractions", "modes", "small"};
       default: cases = {"workload"};
@@ -1895,10 +1895,15 @@ module dieppe_tb;
       "fractions": test_fractions();
       "modes": test_modes();
       "late_window": test_late_window();
-      "idle_window": test_idle_window();
       "bist": test_bist();
       "core_reset": test_core_reset();
-      "reg_reset": test_reg_reset();
+      "reg_reset": begin
+        test_idle_window();
+        note("rst_n for 16 ns between the idle check and the register port resets");
+        core_reset(RESET_MINIMUM_NS);
+        after_core_reset(0);
+        test_reg_reset();
+      end
       "reset_offsets": test_reset_offsets();
       "reset_both": test_reset_both();
       "registers": test_registers();
