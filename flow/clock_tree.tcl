@@ -303,8 +303,15 @@ foreach gate $phase_gates {
     }
   }
 }
+# A repeater that the builder's wire repair placed on the trunk may be
+# SLVT already, and stays as it is.
 set stepped 0
+set already 0
 dict for {name inst} $trunk {
+  if { [string match *_ASAP7_75t_SL [[$inst getMaster] getName]] } {
+    incr already
+    continue
+  }
   set master [slvt_master $inst]
   if { $master == "NULL" } {
     utl::error FLW 506 "no SLVT master for trunk cell $name"
@@ -312,7 +319,7 @@ dict for {name inst} $trunk {
   $inst swapMaster $master
   incr stepped
 }
-puts "cts: $stepped trunk cells stepped to SLVT"
+puts "cts: $stepped trunk cells stepped to SLVT, $already SLVT already"
 
 # Step the builder's buffers below the phase gates one size down
 estimate_parasitics -placement
