@@ -1,0 +1,89 @@
+Release 1.3: idle with a loaded window, the endpoint count, one bump array
+==========================================================================
+
+Release 1.2 (run RC7) was signed off with three faults that only a change
+to the RTL, the flow checks and the sign-off setup could mend. Each mend
+has a test that fails without it, and all three go into one new layout,
+run RC10, built clean from commit ``02938c4``.
+
+STATUS.idle with a whole window in its buffer
+---------------------------------------------
+
+``idle`` was registered from ``~busy & ~window_held & ~pending`` and the two
+result valids. The seeder raises ``window_held`` only when a window's first
+block starts, so a buffer that the window loader had already marked full
+was not counted while its blocks waited for their seeds. After one whole
+W 1, H 2 window load and no seed, ``STATUS`` read 0x00000001. The term now
+includes ``~|window_full`` (commit ``cc75eec``), and the RTL freeze moved to
+that commit.
+
+The bench's ``reg_reset`` run now starts with an idle check, since the
+sign-off command allows twelve runs, which the bench already had. From
+power-up it sends exactly that load, reads ``STATUS`` 100 cycles after the
+last beat, then sends the seeds with the field's second load and requires
+``idle`` at 0 while the 32 blocks run and at 1 after the last result. A
+16 ns core reset then leads into the register port resets. On the RTL
+before the change, under Verilator:
+
+::
+
+   [  1411.570 ns] ERROR: STATUS 00000001 (reg_err 0) 100 cycles after a whole window load with no seed: idle is 1 with the window held for its blocks
+   [ 13063.570 ns] reg_reset: 1 error(s) after 13853 clk cycles
+   BENCH FAIL
+
+With the change the run passes with 0 errors, and the 11 other runs pass
+as before (``workload`` measures 108 cycles).
+
+The endpoint count in the flow checks
+-------------------------------------
+
+OpenROAD words the warning of ``check_setup -unconstrained_endpoints`` by
+number, ``There is 1 unconstrained endpoint.`` for one and ``There are 2
+unconstrained endpoints.`` for more. The pattern read only the second form,
+so one unconstrained endpoint read as 0 and the CI flow check passed. The
+count is now read in both forms, and a warning that names unconstrained
+endpoints without a count that can be read fails the check (commit
+``57716f8``). ``tests/endpoints/run.sh``, in ``make ci``, runs the check on a
+netlist with one open output, on one with two and on a warning without
+digits. With the old pattern:
+
+::
+
+   endpoints: FAIL, one_open gave 'ENDPOINTS 0 UNREAD 0' for 1 counted and 0 unread
+   endpoints: two_open gave 2 counted and 0 unread, so the flow check fails as it must
+   endpoints: FAIL, unreadable gave 'ENDPOINTS 0 UNREAD 0' for 0 counted and 1 unread
+
+With the mend all three cases give the expected count and the test passes.
+
+One bump array on a 50 um pitch
+-------------------------------
+
+Sign-off fed VDD at (25 + 50i, 25 + 50j) um and VSS 25 um further in x and
+y, 15 bumps of each rail, with each VDD bump 35.4 um from its nearest VSS
+bumps. No array on a 50 um pitch places that pattern. ``flow/power_sources.tcl``
+now lays one array of the pitch over the die, 5 x 3 sites centred (x =
+30.653 + 50i um, y = 32.485 + 50j um on RC10's 261.306 x 164.970 um die),
+with VDD on the 8 sites where i + j is even and VSS on the other 7. Each
+bump feeds the M9 straps of its rail under its 16 um pad, level with the
+pad's centre, as before: 24 feed points for VDD and 18 for VSS, since the
+6 um strap pitch falls differently under each pad (commit ``02938c4``). The
+shift IR script takes sign-off's points only.
+
+Before the run, OpenROAD's grid analysis on the placed database of the
+same floorplan (vectorless activity, 68.6 mW, an estimate and not a
+sign-off figure) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - feed points
+     - worst VDD drop
+     - worst VSS drop
+   * - old pattern, 45 + 45 points
+     - 1.17%
+     - 1.47%
+   * - one array, 24 + 18 points
+     - 1.50%
+     - 1.77%
+
+The drop rose by about a quarter, well inside 3%, so the grid was kept.
