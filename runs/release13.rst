@@ -4,7 +4,7 @@ Release 1.3: idle with a loaded window, the endpoint count, one bump array
 Release 1.2 (run RC7) was signed off with three faults that only a change
 to the RTL, the flow checks and the sign-off setup could mend. Each mend
 has a test that fails without it, and all three go into one new layout,
-run RC10, built clean from commit ``02938c4``.
+run RC11, built clean from commit ``d07ce38``.
 
 STATUS.idle with a whole window in its buffer
 ---------------------------------------------
@@ -87,3 +87,27 @@ sign-off figure) read:
      - 1.77%
 
 The drop rose by about a quarter, well inside 3%, so the grid was kept.
+
+Run RC10: stopped in the tree stage
+-----------------------------------
+
+The first clean run of the three mends, RC10 at commit ``02938c4``, stopped
+22 minutes in:
+
+::
+
+   cts: root multiplexer _90492_ from AO21x1_ASAP7_75t_R to AO21x2_ASAP7_75t_L
+   [ERROR FLW-0506] no SLVT master for trunk cell wire9216
+
+The changed netlist led the tree builder's wire repair to put a repeater
+on the trunk between the core root multiplexer and the phase gates, and
+the repair had already chosen SLVT for it. The trunk step, which steps
+every trunk cell to SLVT, found no faster flavour and stopped. It now
+leaves a cell that is SLVT already (commit ``ccc245a``). The tree stage
+with that change, run on RC10's placement on 7 threads, gave
+``cts: 39 trunk cells stepped to SLVT, 1 SLVT already`` and went on.
+
+CI at the same commit failed the design check, ``fail bench/runs: 13 runs
+(at most 12)``, because the idle check was a run of its own. It now opens
+the ``reg_reset`` run (commit ``ad29b6d``), and ``signoff run --only
+lock,design,bench`` passes.
