@@ -590,3 +590,14 @@ reported before the clock tree. Areas are standard cells without macros
      - not read
      - not read
      - `release12.rst`
+   * - RC10
+     - 02938c4 (idle mend, endpoint count, one bump array), clean checkout, make signoff, 8 threads
+     - stopped in the tree stage (FLW-0506, an SLVT repeater on the trunk)
+     - not read
+     - not read
+     -
+     -
+     -
+     -
+     -
+     - `release13.rst`
