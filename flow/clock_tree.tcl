@@ -713,6 +713,7 @@ proc balance_groups { groups } {
 set trim_window 18.0
 set trim_step 22.0
 set trim_cell BUFx2_ASAP7_75t_R
+set unpadded {}
 
 # Tree cells above each register's clock pin, nearest first
 proc register_chains { } {
@@ -867,10 +868,14 @@ proc trim_skew { rounds } {
 
     # Read each delay buffer's own delay before anything changes
     # The cells above an SRAM's chain stay, as the chain was tuned to them.
+    # The trim's own pads count as delay buffers too. A pad's delay grows
+    # with its load, and in the first attempt of run RC11 one BUFx2 pad
+    # above eight mbist registers gave 69 ps and 97 ps of slew at slow, far
+    # more than the step it was sized for, with no rule to take it out.
     set pinned [macro_chain_cells]
     set delays {}
     dict for {name entry} $stats {
-      if { [regexp {^(delaybuf_|clock_delay_)} $name] && ![dict exists $pinned $name] } {
+      if { [regexp {^(delaybuf_|clock_delay_|clock_trim_)} $name] && ![dict exists $pinned $name] } {
         set inst [$block findInst $name]
         if { [string match BUF* [[$inst getMaster] getName]] } {
           dict set delays $name [expr { [latency [$inst findITerm Y] clk slow] - [latency [$inst findITerm A] clk slow] }]
@@ -900,7 +905,8 @@ proc trim_skew { rounds } {
       }
       if { $latest > $high && [dict exists $delays $name] && $mean - [dict get $delays $name] >= $low } {
         lappend removals $name
-      } elseif { $latest < $median - 0.6 * $::trim_step && $earliest < $low && ![dict exists $pinned $name] } {
+      } elseif { $latest < $median - 0.6 * $::trim_step && $earliest < $low && ![dict exists $pinned $name]
+                 && ![dict exists $::unpadded $name] } {
         set count [expr { int(min($median - $mean, $high - $latest) / $::trim_step + 0.5) }]
         if { $count < 1 } {
           continue
@@ -915,12 +921,17 @@ proc trim_skew { rounds } {
     }
 
     # Take the delay buffers out
+    # What a removed pad served is never padded again, so that a group
+    # does not swing between early and late from round to round.
     foreach name $removals {
       set inst [$block findInst $name]
       set input_net [[$inst findITerm A] getNet]
       set output_net [[$inst findITerm Y] getNet]
       foreach load [$output_net getITerms] {
         if { [$load getIoType] == "INPUT" } {
+          if { [string match clock_trim_* $name] } {
+            dict set ::unpadded [[$load getInst] getName] 1
+          }
           $load disconnect
           $load connect $input_net
         }
@@ -951,7 +962,7 @@ proc trim_skew { rounds } {
     # Pad early registers that share a leaf with others in the window
     set early {}
     dict for {iterm value} $arrivals {
-      if { $value < $low && ![dict exists $moved $iterm] } {
+      if { $value < $low && ![dict exists $moved $iterm] && ![dict exists $::unpadded [[$iterm getInst] getName]] } {
         dict lappend early [[$iterm getNet] getName] $iterm
       }
     }
