@@ -582,6 +582,15 @@ proc mend_slew { limit rounds } {
           set x [expr { ($x + $source_x) / 2 }]
           set y [expr { ($y + $source_y) / 2 }]
         }
+        # A repeater at a lone tree cell leaves the driver the same wire, so
+        # it goes beside the driver. In run RC11 an ICGx1 unit gate 20 um
+        # from its only load, a tree buffer, took a new repeater at that
+        # buffer in every round, nine in a chain and 208 ps late at slow.
+        if { [llength $cluster] == 1
+             && [regexp {^(BUF|ICG)} [[[sta::sta_to_db_pin [lindex $cluster 0]] getInst] getMaster] getName]] } {
+          set x $source_x
+          set y $source_y
+        }
         set name "clock_local_[clock clicks]"
         insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $cluster \
           -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
@@ -868,10 +877,11 @@ proc trim_skew { rounds } {
 
     # Read each delay buffer's own delay before anything changes
     # The cells above an SRAM's chain stay, as the chain was tuned to them.
-    # The trim's own pads count as delay buffers too. A pad's delay grows
-    # with its load, and in the first attempt of run RC11 one BUFx2 pad
-    # above eight mbist registers gave 69 ps and 97 ps of slew at slow, far
-    # more than the step it was sized for, with no rule to take it out.
+    # The trim's own pads count as delay buffers too, and one comes out
+    # wherever that brings its registers nearer the median. A pad's delay
+    # grows with its load, and in run RC11 one BUFx2 pad above eight mbist
+    # registers gave 64 ps and 97 ps of slew at slow, far more than the
+    # step it was sized for, with no rule to take it out.
     set pinned [macro_chain_cells]
     set delays {}
     dict for {name entry} $stats {
@@ -903,7 +913,8 @@ proc trim_skew { rounds } {
       if { $taken } {
         continue
       }
-      if { $latest > $high && [dict exists $delays $name] && $mean - [dict get $delays $name] >= $low } {
+      if { $latest > $high && [dict exists $delays $name] && ($mean - [dict get $delays $name] >= $low
+           || ([string match clock_trim_* $name] && abs($mean - [dict get $delays $name] - $median) < abs($mean - $median))) } {
         lappend removals $name
       } elseif { $latest < $median - 0.6 * $::trim_step && $earliest < $low && ![dict exists $pinned $name]
                  && ![dict exists $::unpadded $name] } {
