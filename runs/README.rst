@@ -601,3 +601,14 @@ reported before the clock tree. Areas are standard cells without macros
      -
      -
      - `release13.rst`
+   * - RC11
+     - d07ce38, clean checkout, make signoff, 8 threads
+     - stopped after the tree stage: phase 3 224 ps wide at slow on estimates, nine clock pins over 60 ps (repeater chain in the slew mend, oversized trim pad)
+     - not read
+     - not read
+     -
+     -
+     -
+     -
+     -
+     - `release13.rst`

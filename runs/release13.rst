@@ -4,7 +4,7 @@ Release 1.3: idle with a loaded window, the endpoint count, one bump array
 Release 1.2 (run RC7) was signed off with three faults that only a change
 to the RTL, the flow checks and the sign-off setup could mend. Each mend
 has a test that fails without it, and all three go into one new layout,
-run RC11, built clean from commit ``d07ce38``.
+run RC12, built clean from commit ``b3ccc3c``.
 
 STATUS.idle with a whole window in its buffer
 ---------------------------------------------
@@ -111,3 +111,39 @@ CI at the same commit failed the design check, ``fail bench/runs: 13 runs
 (at most 12)``, because the idle check was a run of its own. It now opens
 the ``reg_reset`` run (commit ``ad29b6d``), and ``signoff run --only
 lock,design,bench`` passes.
+
+Run RC11: a chain of repeaters in the tree
+------------------------------------------
+
+RC11, at commit ``d07ce38``, passed the trunk step, but its tree-stage
+report read phase 3 224 ps wide at slow on placement estimates, with nine
+clock pins over 60 ps:
+
+::
+
+   cts: trim round 3, 6844 registers at slow from 509.1 to 734.6 ps, median 526.7, 1% 511.3, 99% 546.8
+   cts: slow  phase3     clk      sinks  1663  latency  510.5 to  734.6  mean  529.8  skew 224.1 ps
+   cts: slow  slew       8360 tree pins, worst 97.4 ps at u_mbist.clear$_SDFF_PN1_/CLK, 9 over 60 ps
+
+The tree-stage database, read with the flow's constraints at slow, showed
+two causes. The 32 MISR registers of ``u_mbist.g_macro[12]`` (730 to
+735 ps) sat behind nine BUFx8 repeaters in a chain, all at one spot. Their
+unit clock gate, an ICGx1, stood 20 um from its only load, a tree buffer.
+The slew mend put a repeater at that load in every round, which left the
+gate driving the same wire, so the slew stayed over the limit and the
+next round added another. Separately, the trim had padded eight mbist
+control registers on one leaf with a BUFx2. On that load it gave 64 ps
+(pad input 503.4 ps, registers 568.1 to 569.2 ps) and 97 ps of slew,
+against the 22 ps step that it was sized for. The removal rule takes a
+delay buffer out only where its registers then land inside the window,
+and without the pad they would have been 22 ps early, so nothing took it
+out.
+
+Commit ``f8027b7`` made the trim's pads candidates for removal and keeps
+what a removed pad served from being padded again. Commit ``b3ccc3c``
+places a repeater for a lone buffer or clock gate input beside the driver,
+and takes a pad out wherever that brings its registers nearer the median.
+RC11 was stopped in timing repair after the tree stage, since both faults
+would have failed the clock-path slew rule, and the clean run was started
+again as RC12. A first start of RC12 at ``f8027b7`` was stopped during
+placement when the second cause was found.
