@@ -587,7 +587,7 @@ proc mend_slew { limit rounds } {
         # from its only load, a tree buffer, took a new repeater at that
         # buffer in every round, nine in a chain and 208 ps late at slow.
         if { [llength $cluster] == 1
-             && [regexp {^(BUF|ICG)} [[[sta::sta_to_db_pin [lindex $cluster 0]] getInst] getMaster] getName]] } {
+             && [regexp {^(BUF|ICG)} [[[[sta::sta_to_db_pin [lindex $cluster 0]] getInst] getMaster] getName]] } {
           set x $source_x
           set y $source_y
         }
