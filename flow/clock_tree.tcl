@@ -583,13 +583,16 @@ proc mend_slew { limit rounds } {
           set y [expr { ($y + $source_y) / 2 }]
         }
         # A repeater at a lone tree cell leaves the driver the same wire, so
-        # it goes beside the driver. In run RC11 an ICGx1 unit gate 20 um
+        # it goes halfway along it. In run RC11 an ICGx1 unit gate 20 um
         # from its only load, a tree buffer, took a new repeater at that
         # buffer in every round, nine in a chain and 208 ps late at slow.
+        # In RC12, with the repeater beside the driver, one BUFx8 drove
+        # 70 um to its lone load and read 70.9 ps once routed.
         if { [llength $cluster] == 1
              && [regexp {^(BUF|ICG)} [[[[sta::sta_to_db_pin [lindex $cluster 0]] getInst] getMaster] getName]] } {
-          set x $source_x
-          set y $source_y
+          lassign [centroid [lmap pin $cluster { sta::sta_to_db_pin $pin }]] x y
+          set x [expr { ($x + $source_x) / 2 }]
+          set y [expr { ($y + $source_y) / 2 }]
         }
         set name "clock_local_[clock clicks]"
         insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $cluster \
@@ -1029,8 +1032,14 @@ proc trim_skew { rounds } {
         $iterm disconnect
         $iterm connect $source
       }
+      # A lift must not leave a pin further than the mend's reach from its
+      # new driver either. After RC12's tree stage two MISR registers of
+      # u_mbist.g_macro[5] stood 43 um from their BUFx12, which the reach
+      # rule would have given a repeater, and the routed leaf read 104 ps
+      # at slow. This lift is the only step after the last mend that moves
+      # registers onto another driver.
       estimate_parasitics -placement
-      if { [worst_slew $iterms] > $::mend_limit } {
+      if { [worst_slew $iterms] > $::mend_limit || [dict size [distant_leaf_pins $iterms $::leaf_reach]] } {
         foreach iterm $iterms {
           $iterm disconnect
           $iterm connect $net
