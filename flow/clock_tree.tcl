@@ -583,16 +583,14 @@ proc mend_slew { limit rounds } {
           set y [expr { ($y + $source_y) / 2 }]
         }
         # A repeater at a lone tree cell leaves the driver the same wire, so
-        # it goes halfway along it. In run RC11 an ICGx1 unit gate 20 um
+        # it goes beside the driver. In run RC11 an ICGx1 unit gate 20 um
         # from its only load, a tree buffer, took a new repeater at that
         # buffer in every round, nine in a chain and 208 ps late at slow.
-        # In RC12, with the repeater beside the driver, one BUFx8 drove
-        # 70 um to its lone load and read 70.9 ps once routed.
+        # Halfway along the wire, tried in run RC13, gave the same chain.
         if { [llength $cluster] == 1
              && [regexp {^(BUF|ICG)} [[[[sta::sta_to_db_pin [lindex $cluster 0]] getInst] getMaster] getName]] } {
-          lassign [centroid [lmap pin $cluster { sta::sta_to_db_pin $pin }]] x y
-          set x [expr { ($x + $source_x) / 2 }]
-          set y [expr { ($y + $source_y) / 2 }]
+          set x $source_x
+          set y $source_y
         }
         set name "clock_local_[clock clicks]"
         insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $cluster \
