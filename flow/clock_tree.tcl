@@ -578,17 +578,19 @@ proc mend_slew { limit rounds } {
       lassign [$driver getLocation] source_x source_y
       foreach cluster [cluster_pins [lmap iterm $iterms { sta::find_pin [pin_name $iterm] }] [expr { 20 * $dbu }]] {
         lassign [centroid [lmap pin $cluster { sta::sta_to_db_pin $pin }]] x y
+        set lone [expr { [llength $cluster] == 1
+          && [regexp {^(BUF|ICG)} [[[[sta::sta_to_db_pin [lindex $cluster 0]] getInst] getMaster] getName]] }]
+        # A repeater at a lone tree cell within 40 um leaves the driver the
+        # same wire, so it goes beside the driver. In run RC11 an ICGx1 unit
+        # gate 20 um from its only load, a tree buffer, took a new repeater
+        # at that buffer in every round, nine in a chain and 208 ps late at
+        # slow, and halfway along the wire (run RC13) gave the same chain.
+        # A longer wire is split halfway, since beside the driver (run
+        # RC12) one BUFx8 drove 70 um to its lone load at 70.9 ps.
         if { abs($x - $source_x) + abs($y - $source_y) > 40 * $dbu } {
           set x [expr { ($x + $source_x) / 2 }]
           set y [expr { ($y + $source_y) / 2 }]
-        }
-        # A repeater at a lone tree cell leaves the driver the same wire, so
-        # it goes beside the driver. In run RC11 an ICGx1 unit gate 20 um
-        # from its only load, a tree buffer, took a new repeater at that
-        # buffer in every round, nine in a chain and 208 ps late at slow.
-        # Halfway along the wire, tried in run RC13, gave the same chain.
-        if { [llength $cluster] == 1
-             && [regexp {^(BUF|ICG)} [[[[sta::sta_to_db_pin [lindex $cluster 0]] getInst] getMaster] getName]] } {
+        } elseif { $lone } {
           set x $source_x
           set y $source_y
         }
