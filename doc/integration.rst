@@ -6,7 +6,9 @@ The transcoder carries four refiners. Each one is a hard block named
 ``make handoff`` writes into ``build/handoff/``.
 
 Every figure below comes from run RC7, the release candidate of release
-1.2. RC7 is a clean ``make signoff RUN=RC7 NUM_CORES=8`` of commit
+1.2, except the bump pattern and the IR figures in `Power`_, which come
+from run RC12 on the bump array that release 1.3 assumes (commit
+``f4a4005``; RC12 is not signed off, see the README). RC7 is a clean ``make signoff RUN=RC7 NUM_CORES=8`` of commit
 ``b9f6bea`` with sign-off 1.6d, and the hand-off views were built in the
 same run from its own final database, as ``manifest.tsv`` records. The run
 ended with these lines:
@@ -372,13 +374,16 @@ over every SRAM macro, sparse straps on M7, and a mesh on M8 (horizontal)
 and M9 (vertical). The mesh straps are 1.6 um wide, on a 6 um pitch for
 each rail, with VDD and VSS straps 3 um apart.
 
-Sign-off assumed VDD and VSS bumps of 16 um on a 50 um pitch for each
-rail. VDD bumps stand at (25 + 50i, 25 + 50j) um from the block's origin
-and VSS bumps 25 um further in x and y, 15 bumps of each rail over the
-block. Each bump feeds the M9 straps of its rail under its pad, level with
-the pad's centre. The IR figures below hold only for that pattern, so your
-bump array must place a bump of each rail at those points, or you must
-repeat the analysis with your own.
+Sign-off assumed one array of 16 um bumps on a 50 um pitch over the
+block, 5 x 3 sites centred on the outline, at x = 30.653 + 50i um (i = 0
+to 4) and y = 32.485 + 50j um (j = 0 to 2) from the block's origin. VDD
+takes the 8 sites where i + j is even, the four corners among them, and
+VSS the other 7, so every bump's nearest neighbours are of the other rail.
+Each bump feeds the M9 straps of its rail under its pad, level with the
+pad's centre, which gives 24 feed points for VDD and 18 for VSS. The IR
+figures below hold only for that pattern. Place the block so that your
+array's sites fall on these points with the same rails, or repeat the
+analysis with your own.
 
 The static drop is held to 3% of 0.63 V (18.9 mV) at SS and 100 C, at 1.25
 times the larger of the functional and the shift power. That limit

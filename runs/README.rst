@@ -612,3 +612,25 @@ reported before the clock tree. Areas are standard cells without macros
      -
      -
      - `release13.rst`
+   * - RC12
+     - f4a4005 (b3ccc3c up to placement), clean checkout, make signoff, 8 threads
+     - whole flow, sign-off, own scripts and hand-off; SIGNOFF FAIL on clocks (98.8 ps at TT on one leaf), electrical (320.7 ps) and record
+     - 55,738
+     - 7,647
+     - +21.8 (func)
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - `release13.rst`
+   * - RC13
+     - 91aa78d, clean checkout, make signoff, 6 threads
+     - stopped after the tree stage: the repeater chain of RC11 again (730.2 ps against a median of 522.2 ps)
+     - not read
+     - not read
+     -
+     -
+     -
+     -
+     -
+     - `release13.rst`

@@ -3,8 +3,10 @@ Release 1.3: idle with a loaded window, the endpoint count, one bump array
 
 Release 1.2 (run RC7) was signed off with three faults that only a change
 to the RTL, the flow checks and the sign-off setup could mend. Each mend
-has a test that fails without it, and all three go into one new layout,
-run RC12, built clean from commit ``b3ccc3c``.
+has a test that fails without it, and all three go into one new layout.
+Three clean runs (RC10 to RC12) carried them, and none is signed off yet:
+each stopped on, or failed with, a fault of the clock tree stage that the
+changed netlist exposed. The mends themselves are met in RC12.
 
 STATUS.idle with a whole window in its buffer
 ---------------------------------------------
@@ -147,3 +149,117 @@ RC11 was stopped in timing repair after the tree stage, since both faults
 would have failed the clock-path slew rule, and the clean run was started
 again as RC12. A first start of RC12 at ``f8027b7`` was stopped during
 placement when the second cause was found.
+
+Run RC12: sign-off fails on one clock leaf
+------------------------------------------
+
+RC12 is ``make signoff RUN=RC12 NUM_CORES=8`` in a fresh clone with an
+empty build folder. Its first start, at ``f8027b7``, was stopped during
+placement. The second, at ``b3ccc3c``, ran synthesis to placement and
+stopped in the tree stage on a missing bracket in the new repeater test,
+and ``make signoff`` then went on in the same build folder at ``f4a4005``,
+which redid the tree stage and everything after it. The earlier stages'
+inputs are the same in both commits, as the flow's content digests showed.
+The tree stage read 64.0 ps of clk spread at slow and 45.2 ps at fast on
+placement estimates, and a worst clock pin of 60.0 ps. The sign-off
+verdict:
+
+::
+
+   FAIL  clocks       39 of 42 items passed, 1364 s
+           fail slew/func/TT: 98.819 ps (at most 60), u_mbist.g_macro[5].misr[7]$_SDFF_PP1_/CLK; 8 of 6914 pins over
+   FAIL  electrical   16 of 19 items passed, 316 s
+           fail slew/func/SS: 1 pins over; worst place8288/A 0.3207 ns (at most 0.32)
+   FAIL  record       16 of 18 items passed, 0 s
+           fail excepted_endpoints: 3809, recorded as 3771 (within 0.02)
+           fail wire_length_um: 5.1552e+05, recorded as 4.9445e+05 (within 9.89e+03)
+   SIGNOFF FAIL dieppe (not signed off): 26 passed; failed: clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both real failures come from one leaf. A BUFx12 at (173.3, 93.7) um
+drives ten MISR registers of ``u_mbist.g_macro[5]``, two of them 43 um
+away, and the routed leaf reads 98.8 ps at TT and 104 ps at slow in the
+ECO's view. ``place8288`` is a buffer on the output of
+``u_mbist.g_macro[5].misr[31]``, a register of that leaf, whose
+clock-to-output transition follows its slow clock edge. The slew mend's
+35 um reach would have given those registers a repeater. The trim's lift,
+the only step after the last mend that moves registers onto another
+driver, checked only the slew estimate. It now also checks the reach
+(commit ``91aa78d``). In the same ECO view the next worst clock net,
+70.9 ps, was a repeater that ``b3ccc3c`` had put beside its driver, 70 um
+from its lone load. Sign-off did not list its pins, so they read under
+60 ps at TT. The record check fails only on figures that moved with the
+new tree and bumps.
+
+The three mends hold in RC12. The bench's 12 runs pass on the RTL and
+on both netlists (``bench``, ``gatesim``). ``make ci``, which ran the flow
+checks' endpoint count on the placed design and its test, passed at
+``d07ce38`` (14 minutes), and nothing in the flow checks or their test
+has changed since. Sign-off's IR check, fed from the new bump array
+(24 VDD and 18 VSS points), read at the workload's 57.48 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - RC7, old pattern
+     - RC12, one 50 um array
+     - at 1.25 times (limit 3%)
+   * - VDD
+     - 7.74 mV (1.23%)
+     - 10.3 mV (1.64%), at a phase 3 tree buffer, (98.4, 23.5) um
+     - 12.9 mV (2.04%)
+   * - VSS
+     - 7.97 mV (1.26%)
+     - 11.3 mV (1.80%), at window macro 0's clock buffer, (20.5, 162.5) um
+     - 14.2 mV (2.25%)
+
+The grid was not changed.
+
+Other figures of RC12 (sign-off and own scripts): func setup at SS
++21.8 ps, hold +14.4 ps at SS, +12.3 ps at TT and +4.5 ps at FF (func,
+shift and capture), logic power 15.74 mW (57.48 mW less the macros'
+41.74 mW; clock 4.55 mW), 55,738 placed cells, utilization 52.13%, SLVT
+3.88%, 2,072 hold buffers (2.76% of cell area), 70 of them on paths with
+under 30 ps of setup slack at SS, scan shift through all 16 chains, DRC,
+LVS and routing clean.
+
+Run RC13: the repeater halfway along the wire
+---------------------------------------------
+
+Commit ``91aa78d`` also moved a lone tree cell's repeater from beside the
+driver to halfway along the wire, for the 70.9 ps net above. RC13, a clean
+``make signoff RUN=RC13 NUM_CORES=6`` of that commit, ran on 6 threads
+beside RC12's sign-off. Its tree stage reproduced RC11's chain exactly:
+
+::
+
+   cts: slow  phase3     clk      sinks  1663  latency  502.6 to  730.2  mean  525.0  skew 227.6 ps
+
+with nine BUFx8 repeaters stacked at (98.2, 23.5 to 26.2) um above
+``clkbuf_0_u_mbist.g_macro[12].signature_clock``, below the ICGx1 at
+(117.8, 26.2) um. RC13 was stopped there. Commit ``88fc1f8`` puts the
+repeater beside the driver again, as in RC12, whose tree had no chain,
+and keeps the lift's reach check. Why the halfway position fed the chain
+was not found: the repeaters stand at the load's end of the wire, not
+halfway, so the mend's measured pin in the later rounds is not the one
+that the rule assumes.
+
+What is open
+------------
+
+RC12's own clock-tree script failed on the clock-path slew at SS (the
+MISR leaf at 101.4 ps, ``clkbuf_leaf_11_u_refiner.u_window_fetch.span_clock/A``
+at 70.9 ps, the lone load of the repeater 70 um from its driver, and
+``sram_clock_g_stripe_1_u_sram_g_256x64_u_macro_3/A``, in the stripe
+macro's clock chain, at 69.0 ps in shift and capture), and on the mean
+clk arrival, 509.9 ps at SS against RC5's 508.8 ps. Its spreads passed
+(clk 62.3 ps at SS and 46.2 ps at FF). The head's repeater rule for a
+lone tree cell now uses the driver's side only within 40 um and splits a
+longer wire halfway as before RC11 (commit ``2a9bd6f``). No clean
+run of the head has been made. It differs from RC12 in the lift's reach
+check and that rule, so the next clean run is expected to clear RC12's
+clock-pin slew, the data-pin slew behind it and the 70.9 ps pin, but
+that is not shown, and the stripe macro's clock chain, whose buffers
+stand up to 100 um apart, is not changed. Release 1.3's other targets are met in RC12, as above. The
+hold-buffer script still fails on 70 buffers under 30 ps of setup at SS,
+a target that release 1.2 set and missed in every run since.

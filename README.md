@@ -46,7 +46,7 @@ timing from typical views with a 10% derate) is listed in
 | cells (planned 50,000, ceiling 100,000) | at most 100,000 | 51,499 after synthesis; 55,253 placed in the final database | RC7 |
 | setup at SS, 0.63 V, 100 C, all modes | no negative slack | func +19.3 ps, shift and capture +354.4 ps | RC7 |
 | hold at SS, TT and FF, all modes | no negative slack | func, shift and capture +16.6, +13.2 and +5.8 ps | RC7 |
-| static IR, each rail, 1.25 times peak | 3% (18.9 mV) | functional VSS 7.97 mV (1.26%), VDD 7.74 mV (1.23%) at the workload's 57.48 mW, against 2.4%; shift mode with random fill VDD 7.578 mV (1.20%), VSS 7.863 mV (1.25%) (own script) | RC7 |
+| static IR, each rail, 1.25 times peak | 3% (18.9 mV) | functional VSS 7.97 mV (1.26%), VDD 7.74 mV (1.23%) at the workload's 57.48 mW, against 2.4%; shift mode with random fill VDD 7.578 mV (1.20%), VSS 7.863 mV (1.25%) (own script); fed from 30 bumps that no 50 um array can place, so see RC12's figures below | RC7 |
 | SLVT share of cells | at most 32% | 4.01% | own script, RC7 |
 | hold buffer area | under 10% of cell area | 2.63% (1,977 buffers) | own script, RC7 |
 | utilization | 52% within one point | 52.21% | RC7 |
@@ -81,44 +81,44 @@ RC7 after routing and the ECO:
 The misses, their best figures and what limits them are in
 `runs/release12.rst`.
 
-**Runs RC8 and RC9 are not released.** Two later clean runs tried the
-missed targets again (`runs/release12.rst`): RC8 at commit `22f209a`
-(smaller clock-tree buffers under an SLVT trunk at the tree stage, an
-SLVT test-clock trunk and a 6 ps hold margin in the ECO) and RC9 at
-commit `190b5c8` (RC8's flow with SLVT branches above the latest clk
-registers in the ECO). Both ended `SIGNOFF PASS dieppe: 29 passed`, the
-record check included, but the own clock-tree script failed each on the
-mode constraints' 60 ps clock-path slew at SS, which the tree must meet:
+**Release 1.3 is not signed off yet.** It carries three mends, each
+with a test that fails without it (`runs/release13.rst`): `STATUS.idle`
+now reads 0 while a complete window waits in its buffer for its seeds
+(RTL freeze at `cc75eec`, bench run `reg_reset`), the flow checks read
+the unconstrained-endpoint count in both of OpenROAD's wordings
+(`tests/endpoints/run.sh`, in `make ci`), and sign-off's power sources
+are one bump array on a 50 um pitch with VDD and VSS on alternate sites.
+Three clean runs carried them. RC10 (commit `02938c4`) and RC11
+(`d07ce38`) stopped in or after the clock tree stage on faults that the
+changed netlist exposed there. RC12 (commit `f4a4005`) ran to the end and
+ended in `SIGNOFF FAIL dieppe (not signed off): 26 passed; failed:
+clocks, electrical, record`. The clock-pin slew at TT read 98.8 ps
+against 60 ps on one leaf of `u_mbist.g_macro[5]`'s signature clock, and
+one data pin 320.7 ps against 320 ps behind a register of the same leaf.
+The record check failed only on figures that moved with the new tree and
+bumps. The head keeps such a leaf within the slew mend's reach and changes
+where the mend puts a repeater for a lone tree cell (commits `91aa78d`,
+`88fc1f8` and `2a9bd6f`). No clean run has built it yet. RC13, stopped
+after its tree stage, tried a variant that `88fc1f8` reverts. Figures of RC12 that bear on release 1.3:
 
-| target of release 1.2 | RC7 (release) | RC8 | RC9 |
+| target | specification | RC12 | met |
 |---|---|---|---|
-| clk spread at the flops, SS / FF | 74.7 / 39.2 ps | 71.9 / 48.2 ps | 59.9 / 44.7 ps |
-| insertion delay no later than RC5's | missed | met | met |
-| hold buffers, and those under 30 ps of SS setup | 1,977, 84 | 1,853, 70 | 1,853, 66 |
-| logic power, 10% under 17.15 mW | 15.78 mW (8.0%) | 15.42 mW (10.1%) | 15.45 mW (9.9%) |
-| func setup at SS, at least +20 ps | +19.3 ps | +24.8 ps | +25.0 ps |
-| hold, every mode and corner, at least +5 ps | +5.8 ps | +7.6 ps | +7.6 ps |
-| clock-path slew at every tree pin, 60 ps at SS | 59.2 ps | 61.3 ps (one pin) | 61.5 ps (two pins) |
-
-In both runs `u_mbist.g_macro[9].failed`'s clock pin, at the end of a
-long leaf wire, is over the limit, and in RC9 a slew repeater's input
-below phase 2 as well.
-Release 1.2 therefore stays commit `b9f6bea` (run RC7). The head adds
-a last ECO step that steps the drivers of clock nets over 57 ps at SS to
-SLVT (commit `0f8fa23`). On a copy of RC9's routed database (trial TB4)
-it brought the worst clock-path slew to 59.7 ps at SS, and the own
-clock-tree script, `signoff run --only timing,power` (func setup
-+25.0 ps, hold +8.2 ps) and the insertion bounds passed, with logic
-power 15.46 mW (9.9% lower). The Vt stage's setup floor is now 22 ps
-(commit `1f0cfac`): on TB4's database (trial TB5) logic power came to
-15.43 mW (10.04% lower) with func setup +22.0 ps. The head has not been
-built clean, so these are trial figures.
+| static IR, each rail, 1.25 times peak, one 50 um bump array | 3% (18.9 mV) | functional VDD 10.3 mV (1.64%) and VSS 11.3 mV (1.80%) at the workload's 57.48 mW against 2.4%, so 2.04% and 2.25% at 1.25 times; shift IR below | yes |
+| STATUS.idle with a loaded window | idle 0 | bench `reg_reset` passes on the RTL and both netlists | yes |
+| unconstrained endpoints in the CI flow checks | fail on any | one, two and an unreadable warning each fail the check (`tests/endpoints/run.sh`) | yes |
+| clock-pin slew at TT | 60 ps | 98.8 ps, 8 pins over | no |
+| clock-path slew, every tree pin | 60 ps at every corner (mode constraints) | 101.4 ps at SS on the same leaf, 70.9 ps at a repeater's load, 69.0 ps in the stripe macro's clock chain (own script) | no |
+| slew at every pin, SS | 320 ps | 320.7 ps at `place8288/A` | no |
+| setup and hold, every mode and corner | no negative slack | func setup +21.8 ps at SS, hold +4.5 ps at FF | yes |
+| hold buffers | under 10% of cell area | 2.76% (2,072 buffers), 70 of them under 30 ps of SS setup | yes |
 
 **Release 1.2** is commit `b9f6bea`, built in run RC7; its figures are
-recorded at commit `f8c7992` (`runs/release12.rst`). Release 1.1 was
+recorded at commit `f8c7992` (`runs/release12.rst`), which also records
+the later runs RC8 and RC9 and their trials. Release 1.1 was
 commit `b48d68d` (run RC5) and release 1.0 commit `4b5baaf` (run RC1).
 
-**RTL freeze:** the RTL is frozen at commit `2caee2d` (see the
+**RTL freeze:** the RTL is frozen at commit `cc75eec` for release 1.3,
+and release 1.2 was built from the freeze at `2caee2d` (see the
 specification's section on the RTL freeze, which gives the changes after
 the first freeze at `dc995d0` and their reasons). Coverage runs in CI
 from the freeze on.
