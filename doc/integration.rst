@@ -399,12 +399,11 @@ the chip must be shared between your level and the block.
      - worst VSS drop at 1.25 x
      - run
    * - func (workload, four channels)
-     - 57.48 mW, of which 41.70 mW in the 13 macros
-     - 9.68 mV (1.54%) at a clock buffer of window macro 2, (67.9, 162.3)
-       um
-     - 9.96 mV (1.58%) at a clock buffer of window macro 0, (20.5,
-       162.0) um
-     - RC7
+     - 57.48 mW, of which 41.74 mW in the 13 macros
+     - 12.9 mV (2.04%) at a phase 3 tree buffer, (98.4, 23.5) um
+     - 14.2 mV (2.25%) at a clock buffer of window macro 0, (20.5,
+       162.5) um
+     - RC12
    * - shift, random fill on all 16 chains
      - 46.29 mW, of which 41.50 mW in the 13 macros
      - 7.58 mV (1.20%) at stripe macro 8, (250.4, 141.5) um
