@@ -405,10 +405,10 @@ the chip must be shared between your level and the block.
        162.5) um
      - RC12
    * - shift, random fill on all 16 chains
-     - 46.29 mW, of which 41.50 mW in the 13 macros
-     - 7.58 mV (1.20%) at stripe macro 8, (250.4, 141.5) um
-     - 7.86 mV (1.25%) at window macro 0, (10.5, 120.2) um
-     - RC7
+     - 46.27 mW, of which 41.50 mW in the 13 macros
+     - 7.54 mV (1.20%) at window macro 4, (105.5, 120.5) um
+     - 11.34 mV (1.80%) at stripe macro 8, (250.8, 141.4) um
+     - RC12
 
 The functional drop was solved at the workload's power and scaled by 1.25.
 The shift drop was solved at the shift power and scaled to 1.25 times the

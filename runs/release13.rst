@@ -213,7 +213,11 @@ has changed since. Sign-off's IR check, fed from the new bump array
      - 11.3 mV (1.80%), at window macro 0's clock buffer, (20.5, 162.5) um
      - 14.2 mV (2.25%)
 
-The grid was not changed.
+The shift IR script, with random fill on all 16 chains and the same
+points, read 46.27 mW in shift and, scaled to 1.25 times the functional
+power (71.85 mW), VDD 7.54 mV (1.20%) at window macro 4 and VSS
+11.34 mV (1.80%) at stripe macro 8 (RC7: 1.20% and 1.25%). The grid was
+not changed.
 
 Other figures of RC12 (sign-off and own scripts): func setup at SS
 +21.8 ps, hold +14.4 ps at SS, +12.3 ps at TT and +4.5 ps at FF (func,

@@ -103,7 +103,7 @@ after its tree stage, tried a variant that `88fc1f8` reverts. Figures of RC12 th
 
 | target | specification | RC12 | met |
 |---|---|---|---|
-| static IR, each rail, 1.25 times peak, one 50 um bump array | 3% (18.9 mV) | functional VDD 10.3 mV (1.64%) and VSS 11.3 mV (1.80%) at the workload's 57.48 mW against 2.4%, so 2.04% and 2.25% at 1.25 times; shift IR below | yes |
+| static IR, each rail, 1.25 times peak, one 50 um bump array | 3% (18.9 mV) | functional VDD 10.3 mV (1.64%) and VSS 11.3 mV (1.80%) at the workload's 57.48 mW against 2.4%, so 2.04% and 2.25% at 1.25 times; shift mode with random fill, scaled to 1.25 times the functional power, VDD 7.54 mV (1.20%) and VSS 11.34 mV (1.80%) (own script) | yes |
 | STATUS.idle with a loaded window | idle 0 | bench `reg_reset` passes on the RTL and both netlists | yes |
 | unconstrained endpoints in the CI flow checks | fail on any | one, two and an unreadable warning each fail the check (`tests/endpoints/run.sh`) | yes |
 | clock-pin slew at TT | 60 ps | 98.8 ps, 8 pins over | no |
