@@ -35,7 +35,8 @@ with that record, ended in
 1.2's own targets are missed (below): the clock-tree script fails on the
 insertion delay of `shift_clk3` and `test_clk`, and the hold-buffer script
 on 84 buffers with under 30 ps of setup. Every target of the
-specification is met. `signoff/pending` is empty. What sign-off leaves
+specification is met. `signoff/pending` was empty at that release, and now lists
+run RC12's misses (below). What sign-off leaves
 unjudged (DRC on a sample of windows, LVS without device extraction, SRAM
 timing from typical views with a 10% derate) is listed in
 `runs/release.rst` and holds for RC7 too.
@@ -96,7 +97,8 @@ clocks, electrical, record`. The clock-pin slew at TT read 98.8 ps
 against 60 ps on one leaf of `u_mbist.g_macro[5]`'s signature clock, and
 one data pin 320.7 ps against 320 ps behind a register of the same leaf.
 The record check failed only on figures that moved with the new tree and
-bumps. The head keeps such a leaf within the slew mend's reach and changes
+bumps. `signoff/pending` lists these misses, the own clock-tree script's
+and the hold-buffer script's, with their figures and causes. The head keeps such a leaf within the slew mend's reach and changes
 where the mend puts a repeater for a lone tree cell (commits `91aa78d`,
 `88fc1f8` and `2a9bd6f`). No clean run has built it yet. RC13, stopped
 after its tree stage, tried a variant that `88fc1f8` reverts. Figures of RC12 that bear on release 1.3:
