@@ -122,6 +122,17 @@ simulation passes on the final netlist, each of the 16 chains reproducing
 432 bits on its own phase.
 
 
+In run RC12 (``runs/release13.rst``), on the RTL frozen at ``cc75eec``,
+whose sign-off failed on the clock tree: the bench passes all 17 items and
+measures 108 cycles; gate-level simulation passes 24 of 24 items on both
+netlists; coverage reaches 100% of lines and branches with every bench,
+and 99.4% and 99.0% by the design's own bench; the mutant check catches
+29 of its 30 sampled mutants (96.7%) and all 20 in control logic, and
+93.3% and all control mutants by the design's own bench; equivalence of
+the final netlist with the RTL and the synthesized netlist passes, with
+``scan_en`` at 0; the scan shift simulation passes on the final netlist.
+
+
 Known weaknesses
 ----------------
 
