@@ -225,7 +225,8 @@ shift and capture), logic power 15.74 mW (57.48 mW less the macros'
 41.74 mW; clock 4.55 mW), 55,738 placed cells, utilization 52.13%, SLVT
 3.88%, 2,072 hold buffers (2.76% of cell area), 70 of them on paths with
 under 30 ps of setup slack at SS, scan shift through all 16 chains, DRC,
-LVS and routing clean.
+LVS and routing clean. RC12's hand-off views and their read-back were
+still being written when these records were made, and were not read.
 
 Run RC13: the repeater halfway along the wire
 ---------------------------------------------
