@@ -369,8 +369,8 @@ access from the next cycle on. Only one access is in flight at a time.
      - bit 0 ``idle``, bit 1 ``order_error`` (sticky, write 1 to clear),
        bit 2 ``bist_busy``, bit 3 ``bist_done``, bit 4 ``bist_fail``.
        ``idle``: no block in progress and no complete window waiting or in
-       use. A block counts as completed, here and in ``BLOCK_COUNT``, once
-       its results are in the output registers. A window load still
+       use. A block counts as completed here once its results are in the
+       output registers. A window load still
        arriving and seeds in the ring do not clear it. ``bist_done`` clears
        when a BIST starts and at a core reset. Writes to bits other than
        ``order_error`` are ignored.
@@ -378,7 +378,9 @@ access from the next cycle on. Only one access is in flight at a time.
      - ``BLOCK_COUNT``
      - R
      - 0
-     - blocks completed since reset, wrapping
+     - blocks whose luma lines are complete since reset, wrapping. A block
+       is counted when luma out presents its lines, or up to one block
+       earlier while luma out is stalled.
    * - 0x08
      - ``BIST_CONTROL``
      - W
@@ -402,19 +404,20 @@ completes with ``reg_err`` at 1 while the core is in reset.
 
 Reserved bits are ignored on a write and read as 0. A write, or any access
 that ends with an error, returns ``reg_rdata`` 0. ``BIST_CONTROL`` reads as
-0. An access to a core register completes at the fifth ``reg_clk`` edge
-after the edge that takes its request, or at the sixth when a synchronizer
-resolves late. An access to ``ID`` completes at the next edge. After
-``reg_rst_n`` rises, the port takes a request from the third ``reg_clk``
-edge on.
+0. An access to a core register that the core serves completes at the fifth
+``reg_clk`` edge after the edge that takes its request, or at the sixth when
+a synchronizer resolves late. An access to ``ID`` completes at the next
+edge. After ``reg_rst_n`` rises, the port takes a request from the third
+``reg_clk`` edge on.
 
 When ``rst_n`` falls while an access to a core register is in flight, the
 access completes by the third ``reg_clk`` edge after the fall: normally, at
-the first or second edge, if the core had already answered it, and
-otherwise with ``reg_err``. An access to a core register whose request is
-taken at one of the first three ``reg_clk`` edges after ``rst_n`` rises ends
-with ``reg_err``. One taken at the fifth edge or later is served, and at the
-fourth either.
+the first or second edge, if the core had already answered it, and otherwise
+with ``reg_err``. An access to a core register whose request is taken while
+``rst_n`` is low, or at one of the first three ``reg_clk`` edges after it
+rises, ends with ``reg_err`` at the next edge, or at the second when it is
+taken at the first edge after the fall. One taken at the fifth edge or later
+is served, and at the fourth either.
 
 ``FIELD_SIZE`` written while a field runs takes effect at the start of the
 next field. Write it before the next field's first seed, because that
