@@ -13,7 +13,10 @@
 # - the driver of any other net goes to the median point of its loads, so
 #   that the longest branch shortens and the driver's input net takes the
 #   distance; for a leaf that input net clocks no register and is routed
-#   on M4 to M7.
+#   on M4 to M7;
+# - where the driver stands at that point already, its loads more than
+#   20 um away, if not all, take a BUFx8 repeater halfway to their median
+#   point.
 # Only repeaters change the netlist. The stage runs twice. CLOCK_MOVE_STEP=plan
 # reads the routed database and writes the moves; CLOCK_MOVE_STEP=apply
 # makes them on the global-routed database, each driver on the nearest
@@ -31,6 +34,10 @@ source [file dirname [info script]]/eco_helpers.tcl
 set move_limit [expr { [info exists ::env(CLOCK_MOVE_LIMIT)] ? $::env(CLOCK_MOVE_LIMIT) : 57.0 }]
 # A driver closer than this to its new place stays
 set move_least 3.0
+# Loads farther than this from a central driver take a repeater; in run
+# RC17 the two such nets over the limit had one load 37 and 64 um away
+# and the others within 3 um
+set far_reach 20.0
 
 set move_step [expr { [info exists ::env(CLOCK_MOVE_STEP)] ? $::env(CLOCK_MOVE_STEP) : "plan" }]
 set plan_file $::env(RESULTS_DIR)/5_2_move_plan.txt
@@ -182,18 +189,44 @@ if { $move_step eq "plan" } {
       set kind [expr { $leaf ? "leaf" : "spread" }]
       set distance [expr { double(abs($target_x - $old_x) + abs($target_y - $old_y)) / $dbu }]
       if { $distance < $move_least } {
-        puts [format "move: %s at %.1f ps, driver %s already %.1f um from its place, left" $name $slew [$driver getName] $distance]
+        # The driver is central already: the loads far from it, if not
+        # all, take a repeater halfway to their median point
+        set far {}
+        set far_xs {}
+        set far_ys {}
+        foreach iterm [$net getITerms] {
+          if { ![$iterm isInputSignal] } {
+            continue
+          }
+          lassign [$iterm getAvgXY] found x y
+          if { abs($x - $old_x) + abs($y - $old_y) > $far_reach * $dbu } {
+            lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            lappend far_xs $x
+            lappend far_ys $y
+          }
+        }
+        if { [llength $far] == 0 || [llength $far] == [llength $xs] } {
+          puts [format "move: %s at %.1f ps, driver %s already %.1f um from its place, left" $name $slew [$driver getName] $distance]
+          continue
+        }
+        set kind split
+        set target_x [expr { ([median $far_xs] + $old_x) / 2 }]
+        set target_y [expr { ([median $far_ys] + $old_y) / 2 }]
+        set distance [expr { double(abs($target_x - $old_x) + abs($target_y - $old_y)) / $dbu }]
+        puts [format "move: %s at %.1f ps, driver %s central, %d of %d loads beyond %.0f um take a repeater" \
+          $name $slew [$driver getName] [llength $far] [llength $xs] $far_reach]
+        lappend moves [list $driver $name $slew $target_x $target_y $distance $kind $far]
         continue
       }
     }
-    lappend moves [list $driver $name $slew $target_x $target_y $distance $kind]
+    lappend moves [list $driver $name $slew $target_x $target_y $distance $kind {}]
   }
 
 
   set out [open $plan_file w]
   foreach move $moves {
-    lassign $move driver name slew target_x target_y distance kind
-    puts $out [list [$driver getName] $name $slew $target_x $target_y $distance $kind]
+    lassign $move driver name slew target_x target_y distance kind loads
+    puts $out [list [$driver getName] $name $slew $target_x $target_y $distance $kind $loads]
   }
   close $out
   puts "move: planned [llength $moves] moves in [file tail $plan_file]"
@@ -213,12 +246,12 @@ foreach line [split [string trim [read $in]] "\n"] {
   if { $line eq "" } {
     continue
   }
-  lassign $line driver_name name slew target_x target_y distance kind
+  lassign $line driver_name name slew target_x target_y distance kind loads
   set driver [$block findInst $driver_name]
   if { $driver == "NULL" } {
     utl::error FLW 904 "planned driver $driver_name is not in 5_1_grt.odb"
   }
-  lappend moves [list $driver $name $slew $target_x $target_y $distance $kind]
+  lappend moves [list $driver $name $slew $target_x $target_y $distance $kind $loads]
 }
 close $in
 puts "move: read [llength $moves] planned moves, applying them to 5_1_grt.odb"
@@ -231,41 +264,80 @@ global_route -start_incremental
 set moved 0
 set split 0
 foreach move $moves {
-  lassign $move driver name slew target_x target_y distance kind
+  lassign $move driver name slew target_x target_y distance kind loads
   set cell $driver
   if { $kind eq "split" } {
     set net [$block findNet $name]
     if { $net == "NULL" } {
       utl::error FLW 907 "planned net $name is not in 5_1_grt.odb"
     }
-    set load ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] } {
-        set load $iterm
+    # The planned far loads, or else the net's one load
+    set load_terms {}
+    if { [llength $loads] } {
+      foreach pin_name $loads {
+        set slash [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
+        set iterm [expr { $inst == "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]] }]
+        if { $iterm == "NULL" || [$iterm getNet] != $net } {
+          utl::error FLW 908 "planned load $pin_name is not on $name in 5_1_grt.odb"
+        }
+        lappend load_terms $iterm
+      }
+    } else {
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          set load_terms [list $iterm]
+        }
       }
     }
+    set load [lindex $load_terms 0]
     # The middle may lie over a macro: the repeater takes the free site
     # nearest the middle, else nearest a point 40%, 60%, 30% or 70% of the
-    # way from the driver, else the net is left
+    # way from the driver to the loads' median point, else the net is left
     set repeater [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+    set repeater_width [$repeater getWidth]
+    set repeater_height [$repeater getHeight]
     lassign [[$driver findITerm Y] getAvgXY] found from_x from_y
-    lassign [$load getAvgXY] found to_x to_y
+    set load_xs {}
+    set load_ys {}
+    foreach iterm $load_terms {
+      lassign [$iterm getAvgXY] found x y
+      lappend load_xs $x
+      lappend load_ys $y
+    }
+    set to_x [median $load_xs]
+    set to_y [median $load_ys]
+    # A site within a tenth of the way of either end splits nothing:
+    # in a trial on RC17's database the nearest site to a point beside a
+    # macro lay 1.7 um from the driver of a 39 um net.
     set spot ""
+    set half_x [expr { $repeater_width / 2 }]
+    set half_y [expr { $repeater_height / 2 }]
     foreach share {0.5 0.4 0.6 0.3 0.7} {
       set target_x [expr { int($from_x + $share * ($to_x - $from_x)) }]
       set target_y [expr { int($from_y + $share * ($to_y - $from_y)) }]
       set spot [free_spot "" $target_x $target_y $repeater]
-      if { $spot ne "" } {
+      if { $spot eq "" } {
+        continue
+      }
+      set spot_x [expr { [lindex $spot 0] + $half_x }]
+      set spot_y [expr { [lindex $spot 1] + $half_y }]
+      set near [expr { abs($spot_x - $from_x) + abs($spot_y - $from_y) }]
+      set far [expr { abs($spot_x - $to_x) + abs($spot_y - $to_y) }]
+      if { min($near, $far) >= 0.1 * ($near + $far) } {
         break
       }
+      set spot ""
     }
     if { $spot eq "" } {
-      puts [format "move: %s at %.1f ps, no free site for a repeater between driver and load, left" $name $slew]
+      puts [format "move: %s at %.1f ps, no free site for a repeater between a tenth and nine tenths of the way from driver to loads, left" $name $slew]
       continue
     }
-    set load_pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    puts [format "move: %s repeater site %.0f%% of the way from the driver (%.1f of %.1f um)" $name \
+      [expr { 100.0 * $near / ($near + $far) }] [expr { double($near) / $dbu }] [expr { double($near + $far) / $dbu }]]
+    set load_pins [lmap iterm $load_terms { sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
     set buffer_name "clock_split_[incr split]"
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [list $load_pin] \
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $load_pins \
       -location [list [expr { double($target_x) / $dbu }] [expr { double($target_y) / $dbu }]] \
       -buffer_name $buffer_name -net_name ${buffer_name}_net
     # insert_buffer may name the buffer otherwise than asked, so it is

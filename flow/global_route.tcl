@@ -21,8 +21,13 @@ puts "grt: usage $usage%, overflow $overflow"
 estimate_parasitics -global_routing
 report_corners
 
-# Repair on the routed parasitics
-repair_design -verbose
+# Repair on the routed parasitics, to 80% of the slew limit
+# The global route's estimate reads long nets low: in run RC17 the output
+# of a MISR register (an SDFHx1 with nine loads over about 100 um of wire)
+# read 299.6 ps at SS here and 358.5 ps at sign-off, against 320 ps.
+# Scan flops are on the don't-use list, so the repair buffers such a net
+# rather than sizing its driver.
+repair_design -slew_margin 20 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_repair_design.rpt
