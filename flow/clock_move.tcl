@@ -126,6 +126,66 @@ proc free_spot { inst target_x target_y { master "" } } {
   return [expr { $best eq "" ? "" : [lrange $best 1 end] }]
 }
 
+# Where a repeater splits the wire from a driver to its loads' median
+# point: the free site nearest the middle of the line between them, else
+# nearest a point 40%, 60%, 30% or 70% of the way. A site within a tenth
+# of the way of either end splits nothing: in a trial on RC17's database
+# the nearest site to a point beside a macro lay 1.7 um from the driver of
+# a 39 um net. Where the middle lies over a macro, the router takes the
+# net round the macro's edge (RC17: along its south edge on M4, 95 um of
+# wire for 39 um of distance), so the repeater may then stand just
+# outside the middle of any edge of that macro, whichever gives the
+# shortest way. Returns the target, the site's distances from the driver
+# and the loads, or "" where no site serves.
+proc split_site { repeater from_x from_y to_x to_y } {
+  set block [ord::get_db_block]
+  set half_x [expr { [$repeater getWidth] / 2 }]
+  set half_y [expr { [$repeater getHeight] / 2 }]
+  set targets {}
+  foreach share {0.5 0.4 0.6 0.3 0.7} {
+    lappend targets [list [expr { int($from_x + $share * ($to_x - $from_x)) }] \
+      [expr { int($from_y + $share * ($to_y - $from_y)) }] straight]
+  }
+  set mid_x [expr { int(($from_x + $to_x) / 2) }]
+  set mid_y [expr { int(($from_y + $to_y) / 2) }]
+  set gap [expr { [$repeater getHeight] }]
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { $mid_x < [$box xMin] || $mid_x > [$box xMax] || $mid_y < [$box yMin] || $mid_y > [$box yMax] } {
+      continue
+    }
+    lappend targets [list $mid_x [expr { [$box yMin] - $gap }] around] \
+      [list $mid_x [expr { [$box yMax] + $gap }] around] \
+      [list [expr { [$box xMin] - $gap }] $mid_y around] \
+      [list [expr { [$box xMax] + $gap }] $mid_y around]
+  }
+  set best ""
+  foreach target $targets {
+    lassign $target target_x target_y way
+    set spot [free_spot "" $target_x $target_y $repeater]
+    if { $spot eq "" } {
+      continue
+    }
+    set spot_x [expr { [lindex $spot 0] + $half_x }]
+    set spot_y [expr { [lindex $spot 1] + $half_y }]
+    set near [expr { abs($spot_x - $from_x) + abs($spot_y - $from_y) }]
+    set far [expr { abs($spot_x - $to_x) + abs($spot_y - $to_y) }]
+    if { min($near, $far) < 0.1 * ($near + $far) } {
+      continue
+    }
+    if { $way eq "straight" } {
+      return [list $target_x $target_y $near $far]
+    }
+    if { $best eq "" || $near + $far < [lindex $best 2] + [lindex $best 3] } {
+      set best [list $target_x $target_y $near $far]
+    }
+  }
+  return $best
+}
+
 if { $move_step eq "plan" } {
   source $::env(PLATFORM_TCL)
   define_corners slow
@@ -291,12 +351,9 @@ foreach move $moves {
       }
     }
     set load [lindex $load_terms 0]
-    # The middle may lie over a macro: the repeater takes the free site
-    # nearest the middle, else nearest a point 40%, 60%, 30% or 70% of the
-    # way from the driver to the loads' median point, else the net is left
+    # The repeater splits the way from the driver to the loads' median
+    # point (split_site), else the net is left
     set repeater [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-    set repeater_width [$repeater getWidth]
-    set repeater_height [$repeater getHeight]
     lassign [[$driver findITerm Y] getAvgXY] found from_x from_y
     set load_xs {}
     set load_ys {}
@@ -307,32 +364,12 @@ foreach move $moves {
     }
     set to_x [median $load_xs]
     set to_y [median $load_ys]
-    # A site within a tenth of the way of either end splits nothing:
-    # in a trial on RC17's database the nearest site to a point beside a
-    # macro lay 1.7 um from the driver of a 39 um net.
-    set spot ""
-    set half_x [expr { $repeater_width / 2 }]
-    set half_y [expr { $repeater_height / 2 }]
-    foreach share {0.5 0.4 0.6 0.3 0.7} {
-      set target_x [expr { int($from_x + $share * ($to_x - $from_x)) }]
-      set target_y [expr { int($from_y + $share * ($to_y - $from_y)) }]
-      set spot [free_spot "" $target_x $target_y $repeater]
-      if { $spot eq "" } {
-        continue
-      }
-      set spot_x [expr { [lindex $spot 0] + $half_x }]
-      set spot_y [expr { [lindex $spot 1] + $half_y }]
-      set near [expr { abs($spot_x - $from_x) + abs($spot_y - $from_y) }]
-      set far [expr { abs($spot_x - $to_x) + abs($spot_y - $to_y) }]
-      if { min($near, $far) >= 0.1 * ($near + $far) } {
-        break
-      }
-      set spot ""
-    }
-    if { $spot eq "" } {
+    set site [split_site $repeater $from_x $from_y $to_x $to_y]
+    if { $site eq "" } {
       puts [format "move: %s at %.1f ps, no free site for a repeater between a tenth and nine tenths of the way from driver to loads, left" $name $slew]
       continue
     }
+    lassign $site target_x target_y near far
     puts [format "move: %s repeater site %.0f%% of the way from the driver (%.1f of %.1f um)" $name \
       [expr { 100.0 * $near / ($near + $far) }] [expr { double($near) / $dbu }] [expr { double($near + $far) / $dbu }]]
     set load_pins [lmap iterm $load_terms { sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
