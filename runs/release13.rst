@@ -443,9 +443,62 @@ RC17: func setup +21.5 ps at SS (``vec_ready`` to
 (macros 41.75 mW, so logic 15.89 mW; clock 4.65 mW), IR VDD 1.64% and
 VSS 1.80% against 2.4%, 55,630 placed cells, utilization 52.12%, SLVT
 4.19%, 1,946 hold buffers (2.59%), 81 of them on paths under 30 ps of
-setup at SS, scan shift through all 16 chains. The own clock-tree, shift
-IR and test-pin scripts and the hand-off views were still running when
-these records were made, and were not read.
+setup at SS, scan shift through all 16 chains.
+
+RC17's own scripts, read from its log after that record was made: the
+clock-tree script failed on clock-path slew at one pin,
+``clock_local_17983858576216479271/A``, 64.9 ps at SS and 60.6 ps at TT
+(58.9 ps at FF), in func and in the shift and capture modes of phase 2,
+on the clk spread (75.4 ps at SS against 75, 53.1 ps at FF against 50;
+the ECO's late-branch step had taken SS from 85.2 to 75.3 ps) and on
+mean arrivals later than RC5's (clk 514.5, 386.9 and 315.0 ps against
+508.8, 375.2 and 299.2 ps at SS, TT and FF, and most phase clocks at FF).
+Scan shift, utilization, SLVT share, input hold and chain balance
+passed. The run was stopped in the shift IR script, so shift IR, the
+test-pin arrival script and the hand-off views of RC17 were not made.
+
+Causes read on RC17's database
+------------------------------
+
+The electrical miss sits on the ``QN`` net of
+``u_mbist.g_macro[5].misr[31]``, an SDFHx1 whose output feeds six
+XNOR2x2 feedback taps, a NAND2, the next flop's scan input and
+``place8288``, a BUFx5 48 um away (21.2 fF of wire, 28.6 fF in all).
+``report_net`` and the timer on the routed database with its SPEF:
+
+::
+
+   PIN place8288/A net _00842_
+     OUTPUT u_mbist.g_macro\[5\].misr\[31\]$_SDFF_PP1_/QN SDFHx1_ASAP7_75t_L at 125.55 76.41
+     INPUT  place8288/A BUFx5_ASAP7_75t_R at 173.718 92.34
+   Wire capacitance: 21.15-21.15
+
+The global route's estimate read 299.6 ps at that pin, and the routed
+extraction 358.5 ps. The global-route stage's ``repair_design`` ran with
+no margin, so it left a net 20 ps under the limit, and scan flops are on
+the don't-use list, so nothing later could size the driver (the ECO's
+slew step skips registers). On RC17's ``5_1_grt.odb``, 41 pins read over
+90% of the limit and 226 over 80%; ``repair_design -slew_margin 20``
+there inserted 39 buffers in 23 nets and resized 6 cells, and took the
+pin to 35.8 ps. One of the six resized cells was a hold delay cell on
+``scan_in[7]``, which the stage's later hold repair mends. The stage now
+repairs to 80% of the limit (commit ``b0ee61f``).
+
+The clock-tree script's pin is the far load of
+``clknet_4_4__leaf_u_mbist.g_macro[5].data_clock``. Its BUFx12 stands
+beside a dummy load east of window macros 5 and 6, and its other load
+39 um west of them. The router took the net down to the macros' south
+edge on M4, along it and up again, 95 um of wire for 18.5 fF. The clock
+move stage had left it because the driver already stood at its loads'
+median point. Loads more than 20 um from a central driver now take a
+BUFx8 repeater halfway to their median point, a site within a tenth of
+the way of either end is refused, and where the middle lies over a macro
+the repeater may stand just outside the middle of that macro's edges, on
+the shortest way (commits ``b0ee61f`` and ``1183cee``). The apply step,
+run on RC17's global route up to detailed routing, placed this net's
+repeater at (144.99, 77.22) um, 48 of the 95 um from the driver, and
+split the phase 2 leaf of ``u_refiner.u_window_fetch.u_span_gate``
+(57.6 ps) 23 of 64 um from its driver. It was not routed or timed.
 
 What is open
 ------------
