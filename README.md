@@ -152,9 +152,11 @@ mutants, and in its early mode on the placed database. Coverage is part of
 it from RTL freeze on.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, with the
-clock move stage `5_2_move` after detailed routing (the drivers of clock
-nets whose routed slew passes 57 ps at SS move nearer their loads, and the
-block is routed in detail again, `flow/clock_move.tcl`), the
+clock move stage `5_2_move` after detailed routing (where a clock net's
+routed slew passes 57 ps at SS, a one-load net or the far loads of a
+central driver take a repeater halfway along the way that the router
+takes, and any other driver moves to its loads' median point; the block
+is then routed in detail again, `flow/clock_move.tcl`), the
 threshold-voltage ECO on the moved database (one run each for func, shift
 and capture) and the threshold-voltage recovery stage `5_4_vt`, which
 steps cells with setup to spare to a slower flavour and checks every mode
