@@ -678,3 +678,14 @@ reported before the clock tree. Areas are standard cells without macros
      - 0
      - 0
      - `release13.rst`
+   * - RC18
+     - clean make signoff of b0ee61f, the clone moved to 1183cee during placement (only the clock move stage's script changed), 8 threads
+     - SIGNOFF FAIL on record and on the electrical pending row alone (worst slew at SS 303.2 ps); --record at b93f1ef and --release at 5485b1c: SIGNOFF PASS, 29 passed; release 1.3
+     - 55,671
+     - 7,648
+     - +21.3 (func)
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - `release13.rst`

@@ -5,11 +5,12 @@ Release 1.2 (run RC7) was signed off with three faults that only a change
 to the RTL, the flow checks and the sign-off setup could mend. Each mend
 has a test that fails without it, and all three go into one new layout.
 Five clean runs (RC10 to RC12, RC14, RC15) and two continuations of
-RC15's build (RC16, RC17) carried them, and none is signed off yet: each
-stopped on, or failed with, a clock-tree fault that the changed netlist
-exposed, and RC17, with a new stage that moves clock drivers after
-routing, fails only on one data net's slew and on the record. The mends
-themselves are met in RC12, RC14, RC15 and RC17.
+RC15's build (RC16, RC17) carried them, and each stopped on, or failed
+with, a clock-tree fault that the changed netlist exposed or, in RC17,
+one data net's slew. Run RC18, a clean run with a new stage that splits
+or moves routed clock nets over the slew limit and a global-route repair
+with a slew margin, is signed off as release 1.3. The mends are met in
+RC12, RC14, RC15, RC17 and RC18.
 
 STATUS.idle with a whole window in its buffer
 ---------------------------------------------
@@ -500,29 +501,123 @@ repeater at (144.99, 77.22) um, 48 of the 95 um from the driver, and
 split the phase 2 leaf of ``u_refiner.u_window_fetch.u_span_gate``
 (57.6 ps) 23 of 64 um from its driver. It was not routed or timed.
 
+Run RC18: release 1.3
+---------------------
+
+RC18 is ``make signoff RUN=RC18 NUM_CORES=8`` in a fresh clone of
+``b0ee61f`` into an empty build folder, 120 minutes to the sign-off
+verdict. While placement ran, the clone was moved to ``1183cee``, which
+changes only ``flow/clock_move.tcl``; that script is read only by the
+clock move stage, which began after the move, so every stage ran once
+and on the content of ``1183cee``. The global route's repair at 80% of
+the slew limit found 37 nets and inserted 51 buffers in 31 of them (8
+and 11 in RC17). The clock move stage planned nine moves and made them
+all, six of them repeaters: the two leaves with a central driver took
+theirs 23 of 64 um and 48 of 95 um from the driver, the second just
+south of window macro 6. The new detailed route ended with 0
+violations, and the ECO's func view read:
+
+::
+
+   eco: clk at slow after the late-branch step: 58 cells to SLVT, mean 512.8 ps, 486.4 to 561.0 ps, spread 74.6 ps
+   eco: clock pins before the slew step: 1157 nets, worst 52.1 ps, limit 57.0 ps
+   eco: 0 slew swaps
+
+The sign-off verdict:
+
+::
+
+   FAIL  electrical   19 of 20 items passed, 126 s
+           fail pending/*: nothing fails under the pending row dieppe:electrical: remove the row
+   FAIL  record       16 of 18 items passed, 0 s
+           fail excepted_endpoints: 3809, recorded as 3771 (within 0.02)
+           fail wire_length_um: 5.2023e+05, recorded as 4.9445e+05 (within 9.89e+03)
+   SIGNOFF FAIL dieppe (not signed off): 27 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The worst slew at SS is 303.2 ps at ``place7907/A`` against 320 ps, so
+the row was removed (commit ``b93f1ef``). A ``--record`` run at
+``b93f1ef`` on RC18's database, from a clone whose ``build/`` pointed at
+RC18's build folder, ended in ``SIGNOFF PASS dieppe: 28 passed`` and
+wrote RC18's figures to ``runs/signoff.csv`` (commit ``5485b1c``). The
+``--release`` run at ``5485b1c`` ended in:
+
+::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dieppe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.3 is signed off in RC18. Its figures against RC17:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - RC17
+     - RC18
+   * - worst slew at SS (limit 320 ps)
+     - 358.5 ps, 10 pins over
+     - 303.2 ps, 0 over
+   * - clock-pin slew at TT (limit 60 ps)
+     - 43.0 ps
+     - 43.3 ps
+   * - clock-path slew at every tree pin, SS (own script, limit 60 ps)
+     - 64.9 ps, 1 pin over
+     - 52.1 ps, 0 over
+   * - func setup at SS, worst hold (FF)
+     - +21.5 ps, +6.9 ps
+     - +21.3 ps, +5.6 ps
+   * - port-register skew, clk at SS (limit 47.2 ps)
+     - 37.9 ps
+     - 40.2 ps
+   * - static IR at the workload (limit 2.4%)
+     - VDD 1.64%, VSS 1.80%
+     - VDD 1.64%, VSS 1.80%
+   * - shift IR at 1.25 times (own script, limit 3%)
+     - not made
+     - VDD 1.20%, VSS 1.80%
+   * - power, logic power
+     - 57.64, 15.89 mW
+     - 57.63, 15.87 mW
+   * - placed cells, utilization, SLVT
+     - 55,630, 52.12%, 4.19%
+     - 55,671, 52.13%, 4.07%
+   * - hold buffers, under 30 ps of SS setup
+     - 1,946, 81
+     - 1,945, 86
+   * - clk spread SS / FF (release 1.2's 75 / 50 ps)
+     - 75.4 / 53.1 ps
+     - 74.7 / 55.1 ps
+
+In the release run the design's own bench covers 99.4% of lines and
+99.0% of branches and catches 93.3% of mutants (100% of control
+mutants). Of the own scripts, scan shift, utilization, SLVT share, input
+hold, chain balance, shift IR and test-pin arrival pass. The clock-tree
+script passes on clock-path slew in every mode and corner and on the
+spread at SS, and fails on the clk spread at FF (55.1 ps against
+release 1.2's 50 ps) and on mean or latest arrivals later than RC5's
+(clk 512.6, 385.4 and 313.7 ps against 508.8, 375.2 and 299.2 ps at SS,
+TT and FF, reg_clk, and the phase clocks at FF). The hold-buffer script
+passes on area (2.59%) and count and fails on 86 buffers under 30 ps of
+setup at SS. These are release 1.2's own targets against release 1.1,
+which no run since RC7 has met together, and none is a target of the
+specification.
+
 What is open
 ------------
 
-Release 1.3 is not signed off. RC17, the furthest run, passes every
-sign-off check but two. The electrical check fails on 10 pins over the
-320 ps slew limit at SS, worst ``place8288/A`` at 358.5 ps; RC12's
-database showed ``place8288`` on the output of
-``u_mbist.g_macro[5].misr[31]``. RC14 passed that check and RC15 read
-356.2 ps at the same pin, and its cause in RC15 and RC17 has not been
-read. The record check fails on the excepted-endpoint count and the wire
-length, figures that moved with the new tree and bumps; a ``--record``
-run is to follow a run that passes everything else. RC17 is not a clean
-build of one commit: its stages up to detailed routing ran at
-``74a11ce`` and the clock move stage and those after it at ``1b09ddc``,
-whose earlier stages' inputs are the same. A release needs one clean
-``make signoff`` of the head.
+Release 1.3 is signed off in RC18, and each of its three mends is met
+there. Open are release 1.2's own targets that RC18 misses, listed in
+``signoff/pending``: the clk spread at FF (55.1 ps against 50), the
+insertion delay bound of RC5 (clk mean 3.8 ps later at SS, 10.2 ps at
+TT and 14.5 ps at FF), and 86 hold buffers on paths under 30 ps of setup
+at SS. Their causes were not read in RC18.
 
-The clock move stage leaves a leaf whose driver already stands at its
-loads' median point; RC17's worst clock net in the ECO's view (64.9 ps at
-SS, under 60 ps at every register clock pin at TT) is such a leaf, and
-the own clock-tree script, which holds every tree pin to 60 ps at SS, is
-expected to fail on it. The estimates of the tree stage still read leaf
-nets low, since the router and the estimate treat leaves as signals. The
-hold-buffer script still fails on buffers under 30 ps of setup at SS
-(81 in RC17), a target that release 1.2 set and missed in every run
-since. The mean clk arrival was later than RC5's at TT and FF in RC14.
+Weaknesses that stand: the clock move stage plans from one extraction
+and does not iterate, so a net that the new route makes worse is caught
+only by the ECO's SLVT step; the tree stage's estimates read leaf nets
+low, since the router and the estimate treat leaves as signals, which is
+why the move stage exists; the flow's stages read the port constraints
+before parasitics, so their reference register differs from sign-off's;
+the repair at 80% of the slew limit resizes a few hold delay cells, which
+the hold repair after it mends again; RC18's clone moved from
+``b0ee61f`` to ``1183cee`` during placement, as given above.
