@@ -5,6 +5,7 @@ import argparse
 import json
 import re
 import sys
+from decimal import Decimal
 from pathlib import Path
 
 SUPPLY_V = 0.63
@@ -22,6 +23,11 @@ folder = Path(args.signoff)
 def cannot_run(reason):
     print(f"ir_report: FAIL, cannot run: {reason}")
     sys.exit(2)
+
+
+def step(number):
+    """The unit of the last digit of a printed number"""
+    return float(10 ** Decimal(number).as_tuple().exponent)
 
 
 # Read sign-off's verdicts and figures
@@ -44,7 +50,7 @@ for item in checks["ir"]["items"]:
     text = re.fullmatch(r"([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (\S+) \(([-\d.]+), ([-\d.]+)\)", item["text"])
     if not found or not text:
         cannot_run(f"cannot read the IR item {item}")
-    rails[found[1]] = {"pct": float(text[1]), "limit_pct": float(text[2]), "mv": float(text[3]),
+    rails[found[1]] = {"pct": float(text[1]), "limit_pct": float(text[2]), "mv": float(text[3]), "mv_step": step(text[3]),
                        "instance": text[4], "x": float(text[5]), "y": float(text[6])}
 if set(rails) != {"VDD", "VSS"}:
     cannot_run(f"the IR check names rails {sorted(rails)}, not VDD and VSS")
@@ -70,7 +76,9 @@ for net, rail in rails.items():
     rail["instances"] = len(values)
     worst = re.search(r"Worstcase IR drop:\s*(\S+) V", log)
     total = re.search(r"Total power\s*:\s*(\S+) W", log)
-    if not worst or abs(float(worst[1]) * 1e3 - rail["mv"]) > 0.01:
+    # Both figures are rounded, the log's to three digits (1.13e-02 V) and
+    # the report's to 0.1 mV, so they agree within half a step of each
+    if not worst or abs(float(worst[1]) * 1e3 - rail["mv"]) > (step(worst[1]) * 1e3 + rail["mv_step"]) / 2 + 1e-9:
         cannot_run(f"ir/{net}.log does not give the {rail['mv']} mV of the report")
     if not total or f"{rail['solved_mw'] * 1e-3:.2e}" != f"{float(total[1]):.2e}":
         cannot_run(f"ir/{net}.log does not give the {rail['solved_mw']:.3f} mW that its script set")

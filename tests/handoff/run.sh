@@ -105,6 +105,38 @@ if ! grep -q "MISS spef/dieppe.spef differs from sign-off's TT parasitics" "$wor
   faults+=("the differing TT extraction was not caught")
 fi
 
+# Write the IR report from sign-off's folder, then from one whose VSS log
+# gives a worst drop 0.3 mV away from the report's, beyond both roundings
+echo "handoff test: IR report as signed off"
+ir_status=0
+"$python" "$root/scripts/handoff/ir_report.py" "$signoff" "$work/ir_written.rpt" > "$work/ir_written.log" 2>&1 || ir_status=$?
+tail -n 1 "$work/ir_written.log" | sed 's/^/  /'
+if [ "$ir_status" -eq 2 ]; then
+  faults+=("the IR report cannot be written from sign-off's folder")
+fi
+link_folder "$work/ir_signoff" "$signoff"
+rm "$work/ir_signoff/ir"
+mkdir "$work/ir_signoff/ir"
+ln -s "$signoff"/ir/* "$work/ir_signoff/ir/"
+rm "$work/ir_signoff/ir/VSS.log"
+"$python" - "$signoff/ir/VSS.log" "$work/ir_signoff/ir/VSS.log" <<'EOF'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+found = re.search(r"Worstcase IR drop:\s*(\S+) V", text)
+moved = float(found[1]) + 0.0003
+open(sys.argv[2], "w").write(text.replace(found[0], f"Worstcase IR drop: {moved:.2e} V"))
+print(f"handoff test: VSS worst drop moved from {found[1]} to {moved:.2e} V")
+EOF
+echo "handoff test: IR report with a moved VSS drop"
+ir_status=0
+"$python" "$root/scripts/handoff/ir_report.py" "$work/ir_signoff" "$work/ir_moved.rpt" > "$work/ir_moved.log" 2>&1 || ir_status=$?
+tail -n 1 "$work/ir_moved.log" | sed 's/^/  /'
+if [ "$ir_status" -ne 2 ] || ! grep -q "ir/VSS.log does not give" "$work/ir_moved.log"; then
+  faults+=("the moved VSS drop was not caught (exit $ir_status)")
+fi
+
 # Give the verdict
 for fault in "${faults[@]}"; do
   echo "handoff test: $fault"
