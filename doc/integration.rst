@@ -5,38 +5,52 @@ The transcoder carries four refiners. Each one is a hard block named
 ``dieppe``, placed four times on the chip and delivered as the views that
 ``make handoff`` writes into ``build/handoff/``.
 
-Every figure below comes from run RC7, the release candidate of release
-1.2, except the bump pattern and the IR figures in `Power`_, which come
-from run RC12 on the bump array that release 1.3 assumes (commit
-``f4a4005``; RC12 is not signed off, see the README). RC7 is a clean ``make signoff RUN=RC7 NUM_CORES=8`` of commit
-``b9f6bea`` with sign-off 1.6d, and the hand-off views were built in the
-same run from its own final database, as ``manifest.tsv`` records. The run
-ended with these lines:
+Every figure below comes from run RC18, in which release 1.3 is signed
+off, unless the text names another run. RC18 is a clean ``make signoff
+RUN=RC18 NUM_CORES=8`` from an empty build folder with sign-off 1.6d. Its
+clone started at commit ``b0ee61f`` and was moved to ``1183cee`` during
+placement. The only file that changed, ``flow/clock_move.tcl``, is read
+only by the clock move stage, which ran after the move, so every stage ran
+on the content of ``1183cee``. The run's hand-off step stopped at its IR
+report, and the views were written again from RC18's final database and
+sign-off folder at commit ``ad51451``, which mends that report (see
+`Hand-off views`_). Sign-off ended with these lines (the line of figures
+before the verdict is left out), and ``make signoff`` with the last one:
 
 ::
 
-  fail power_mw: 57.478, recorded as 58.852 (within 1.18)
-  SIGNOFF FAIL dieppe (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+  FAIL  record       16 of 18 items passed, 0 s
+          fail excepted_endpoints: 3809, recorded as 3771 (within 0.02)
+          fail wire_length_um: 5.2023e+05, recorded as 4.9445e+05 (within 9.89e+03)
+  SIGNOFF FAIL dieppe (not signed off): 27 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
   make: signoff failed
 
-Every check of sign-off passed except the record. It failed only because
-the workload power fell from the 58.852 mW recorded for release 1.1 to
-57.478 mW, more than the 2% that the record allows. A ``--record`` run on
-RC7's database then wrote RC7's figures (SIGNOFF PASS, 28 passed), and the
-``--release`` run, which applies the release bars and compares with that
-record, ended in ``SIGNOFF PASS dieppe: 29 passed``. The block is signed
-off in RC7 as release 1.2.
+Every check of sign-off passed except two. The record failed because the
+wire length and the count of excepted endpoints had moved from the figures
+recorded for release 1.2 by more than the record allows. The electrical
+check failed only on a row of ``signoff/pending`` under which nothing
+failed any more (``fail pending/*: nothing fails under the pending row
+dieppe:electrical: remove the row``), since the worst slew at SS is
+303.2 ps against 320 ps. After the row was removed (commit ``b93f1ef``), a
+``--record`` run on RC18's database wrote RC18's figures to
+``runs/signoff.csv`` (SIGNOFF PASS, 28 passed, commit ``5485b1c``), and the
+``--release`` run at ``5485b1c``, which applies the release bars and
+compares with that record, ended in ``SIGNOFF PASS dieppe: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults``. The block is
+signed off in RC18 as release 1.3.
 
 Of the project's own checks, scan shift, chain balance, utilization, SLVT
 share, input hold, shift IR and test-pin arrival passed in the same run.
-The hold-buffer check passed on area (2.63% of cell area) and count (1,977
-buffers) but failed on 84 buffers that sit on paths with under 30 ps of
+The hold-buffer check passed on area (2.59% of cell area) and count (1,945
+buffers) but failed on 86 buffers that sit on paths with under 30 ps of
 setup slack at SS (see `Port budgets`_). The clock-tree check passed on
-slew and spread but failed on its bound of run RC5's clock arrivals (see
-`Clocks`_). Both are targets that release 1.2 set itself against release
-1.1, not targets of the specification, and the README lists them as
-missed. What these checks leave unchecked, and which figures are
-estimates, is listed under `Estimates and unchecked items`_.
+every slew and on every spread but one. It failed on the spread of ``clk``
+at FF and on its bound of run RC5's clock arrivals (see `Clocks`_). These
+are targets that release 1.2 set itself against release 1.1, not targets
+of the specification, and the README lists them as missed. The run's
+hand-off step stopped before its read-back (see `Hand-off views`_), so
+``make signoff`` failed on it too. What these checks leave unchecked, and which
+figures are estimates, is listed under `Estimates and unchecked items`_.
 
 
 Hand-off views
@@ -51,10 +65,22 @@ views again from a finished run, use::
 
   make handoff WORK_HOME=<flow folder> SIGNOFF_OUT=<sign-off folder> RUN=<run> HANDOFF_THREADS=4
 
-The views described here were written by run RC7 itself, with the
-hand-off scripts of commit ``b9f6bea``. The read-back passed with 0
-misses, and ``manifest.tsv`` lists 22 files, each with commit
-``b9f6bea613b2`` and run RC7.
+The run's own hand-off step, with the scripts of commit ``1183cee``,
+stopped at the functional IR report:
+
+::
+
+  ir_report: FAIL, cannot run: ir/VSS.log does not give the 11.4 mV of the report
+
+The report script required the solver's log to match sign-off's VSS drop
+within 0.01 mV, and the two round the same 11.35 mV differently (11.4 mV
+in sign-off's report, 1.13e-02 V in the log). Commit ``ad51451`` lets them
+differ by half a step of each rounding, and ``make handoff-test`` now
+also moves the VSS drop in the log by 0.3 mV and requires the report to
+fail. The views described here were written by ``make handoff RUN=RC18``
+at ``ad51451`` from RC18's final database and sign-off folder. The
+read-back passed with 0 misses, and ``manifest.tsv`` lists 22 files, each
+with commit ``ad514510b218`` and run RC18.
 
 .. list-table::
    :header-rows: 1
@@ -98,19 +124,21 @@ in func mode they are:
    * - corner
      - reference register of the ``clk`` port delays
    * - SS
-     - ``u_refiner.u_match_array.distance_next[45]``
+     - ``u_mbist.g_macro[4].read_data[34]``
    * - TT
-     - ``u_refiner.u_window_fetch.g_read[0].bank_data[0][151]``
+     - ``u_mbist.g_macro[7].misr[15]``
    * - FF
-     - ``u_refiner.u_window_fetch.g_history[0].newest[147]``
+     - ``u_refiner.u_window_fetch.projection_previous[111]``
 
 Each file is written in an OpenROAD session with only its corner loaded,
 because with several corners loaded the helper picks one register for all
 of them. A file used at the wrong corner shifts every port path by the
 difference of the two registers' clock arrival. Read at its own corner,
-each file of run RC7 gives sign-off's setup and hold exactly, func hold at
-FF included (+5.79 ps, see `Read-back`_). How far the SS file reads off at
-FF was not measured on RC7's views.
+each file must give sign-off's setup and hold exactly, func hold at FF
+included (+5.615 ps in RC18). The read-back checks this (see
+`Read-back`_). Read at FF, the SS file gives func setup 3.50 ps below
+sign-off's and the same hold, because RC18's worst FF hold lies on an
+internal scan link.
 
 The SDC files name only ports and leaf pins of the flat netlist, so you
 need neither the project's Tcl procedures nor sign-off's helper to read
@@ -143,8 +171,8 @@ propagated clocks, and recovery, removal and clock-gating checks. It
 checks that each file holds the derates, uncertainty and reference
 registers that sign-off read for that mode and corner, and fails where
 its worst setup or hold differs from sign-off's figure by more than 1 ps.
-In run RC7 every figure equals sign-off's to the 0.001 ps that sign-off
-records:
+In RC18 every figure equals sign-off's to the 0.001 ps that sign-off
+records.
 
 .. list-table::
    :header-rows: 1
@@ -157,70 +185,72 @@ records:
      - hold, sign-off
    * - func
      - SS
-     - 19.31 ps
-     - 16.55 ps
-     - 19.31 ps
-     - 16.55 ps
+     - 21.343 ps
+     - 23.426 ps
+     - 21.343 ps
+     - 23.426 ps
    * - func
      - TT
-     - 90.29 ps
-     - 13.16 ps
-     - 90.29 ps
-     - 13.16 ps
+     - 99.625 ps
+     - 13.352 ps
+     - 99.625 ps
+     - 13.352 ps
    * - func
      - FF
-     - 124.82 ps
-     - 5.79 ps
-     - 124.82 ps
-     - 5.79 ps
+     - 140.494 ps
+     - 5.615 ps
+     - 140.494 ps
+     - 5.615 ps
    * - shift
      - SS
-     - 354.36 ps
-     - 16.55 ps
-     - 354.36 ps
-     - 16.55 ps
+     - 350.614 ps
+     - 23.426 ps
+     - 350.614 ps
+     - 23.426 ps
    * - shift
      - TT
-     - 687.81 ps
-     - 13.16 ps
-     - 687.81 ps
-     - 13.16 ps
+     - 707.522 ps
+     - 13.352 ps
+     - 707.522 ps
+     - 13.352 ps
    * - shift
      - FF
-     - 872.52 ps
-     - 5.79 ps
-     - 872.52 ps
-     - 5.79 ps
+     - 877.004 ps
+     - 5.615 ps
+     - 877.004 ps
+     - 5.615 ps
    * - capture
      - SS
-     - 354.36 ps
-     - 16.55 ps
-     - 354.36 ps
-     - 16.55 ps
+     - 350.614 ps
+     - 23.426 ps
+     - 350.614 ps
+     - 23.426 ps
    * - capture
      - TT
-     - 636.28 ps
-     - 13.16 ps
-     - 636.28 ps
-     - 13.16 ps
+     - 664.178 ps
+     - 13.352 ps
+     - 664.178 ps
+     - 13.352 ps
    * - capture
      - FF
-     - 676.12 ps
-     - 5.79 ps
-     - 676.12 ps
-     - 5.79 ps
+     - 705.334 ps
+     - 5.615 ps
+     - 705.334 ps
+     - 5.615 ps
 
 ``make handoff-test`` shows that the read-back catches bad views. On a
 finished hand-off, with the same ``SIGNOFF_OUT``, it reads func at FF back
 four times: as written, with the SS file in place of the FF one, with the
 derates taken out of the FF file, and against a sign-off folder whose FF
-hold figure is moved by 2 ps and whose TT extraction differs. It passes
-only if the first read-back passes and each of the others fails on the
-fault that it holds. It takes about two minutes on 4 threads, and
-neither ``make handoff`` nor ``make signoff`` runs it. On the views of
-run RC7 it passes. With the SS file in place of the FF one, the worst hold
-at FF stays 5.79 ps, since it lies on an internal scan link, and the
-read-back catches the file by its reference registers.
+hold figure is moved by 2 ps and whose TT extraction differs. It then
+writes the functional IR report from the sign-off folder and from a copy
+whose VSS log gives a worst drop 0.3 mV away. It passes only if the
+first read-back and the first report pass and each of the others fails on
+the fault that it holds. It takes a few minutes on 4 threads, and neither
+``make handoff`` nor ``make signoff`` runs it. On RC18's views it passes:
+the SS file at FF reads setup 3.50 ps low and is also caught by its
+reference registers, the moved figure reads hold 2.00 ps low, and the
+moved drop stops the report.
 
 
 Timing models
@@ -235,7 +265,7 @@ func SDC, since a session with several corners gives the fast model the
 slow corner's clock latency.
 
 Sign-off drives the inputs with a BUFx4 and a minimum input delay of 0.
-In run RC7 hold passes in every mode at every corner. The table gives the
+In run RC18 hold passes in every mode at every corner. The table gives the
 smallest margin at each corner. It is the same in all three modes and lies
 on a scan link inside the block, from one flip-flop's QN to the next one's
 SI:
@@ -250,27 +280,27 @@ SI:
      - to
    * - func, shift and capture
      - SS
-     - +16.6 ps
-     - ``u_refiner.u_window_fetch.g_vertical[0].g_pixel[4].u_select/value[2]``
-     - SI of ``u_refiner.u_window_fetch.g_history[0].middle[40]``
+     - +23.4 ps
+     - ``u_refiner.u_window_fetch.g_vertical[0].stack[120]``
+     - SI of ``u_refiner.u_window_fetch.g_read[0].bank_data[0][64]``
    * - func, shift and capture
      - TT
-     - +13.2 ps
-     - ``u_refiner.u_window_fetch.g_vertical[0].g_pixel[4].u_select/value[2]``
-     - SI of ``u_refiner.u_window_fetch.g_history[0].middle[40]``
+     - +13.4 ps
+     - ``u_refiner.u_window_fetch.g_vertical[0].stack[120]``
+     - SI of ``u_refiner.u_window_fetch.g_read[0].bank_data[0][64]``
    * - func, shift and capture
      - FF
-     - +5.8 ps
-     - ``u_refiner.u_window_fetch.projection_previous[53]``
-     - SI of ``u_refiner.u_match_array.u_previous_tree.total[0]``
+     - +5.6 ps
+     - ``u_refiner.u_window_fetch.g_vertical[0].stack[120]``
+     - SI of ``u_refiner.u_window_fetch.g_read[0].bank_data[0][64]``
 
 In func mode ``scan_en`` is 0 and every scan flip-flop takes D, so these
 SI paths carry no data there. Paths from the input ports keep more. The
 project's input-hold script (``scripts/metrics/input_hold.py``) times
 every input group in every mode and corner, once with sign-off's
 constraints and once with ideal input edges (no driving cell, no input
-transition and a minimum input delay of 0). In run RC7 its smallest
-figures were:
+transition and a minimum input delay of 0). In run RC18 the smallest
+figures of the two tightest input groups were:
 
 .. list-table::
    :header-rows: 1
@@ -278,33 +308,35 @@ figures were:
    * - inputs
      - constrained
      - ideal
-   * - ``reg_*`` in shift and capture, FF
-     - +8.0 ps
-     - +5.5 ps
    * - ``vec_ready`` in func, FF
-     - +10.4 ps
-     - +9.1 ps
+     - +9.2 ps
+     - +8.4 ps
+   * - ``reg_*`` in shift and capture, FF
+     - +23.1 ps
+     - +20.6 ps
 
 The FF model carries each input path as the hold constraint of its port
 against ``clk``, so your timing with the model shows whether your drivers
 and routes cover them. The model sessions read their corner's func SDC
-without drivers and with ideal edges at the clock ports. In run RC7 they
-read the worst hold as +16.6 ps at SS, +13.2 ps at TT and +5.8 ps at FF,
-on the same scan links as sign-off. They read the worst setup as +24.8 ps
-at SS, to D of ``u_refiner.u_window_fetch.g_history[1].newest[77]``, and
-as +97.1 ps at TT and +129.6 ps at FF, both on the reset gating from
-``rst_n`` to ``vec_valid``, which is bounded to 330.2 ps. Internal paths
-are not part of the models themselves, and sign-off's internal figures
-stand.
+without drivers and with ideal edges at the clock ports. In run RC18 they
+read the worst hold as +13.4 ps at TT and +5.6 ps at FF, on the same scan
+link as sign-off, and as +21.9 ps at SS, to D of
+``u_vector_out.vec_valid``. They read the worst setup as +22.0 ps at SS,
+to D of ``u_refiner.u_window_fetch.g_history[0].newest[128]``, and as
++103.9 ps at TT and +143.4 ps at FF, both to D of
+``u_vector_out.vec_data[11]``. The reset gating from ``rst_n`` to
+``vec_valid``, which is bounded to 330.2 ps, keeps +39.5 ps at SS.
+Internal paths are not part of the models themselves, and sign-off's
+internal figures stand.
 
 
 Placement on the chip
 ---------------------
 
-The outline is 260.98 x 164.70 um (42,984 um2), landscape, with the core
-(256.66 x 160.38 um) 2.16 um inside it on every side (run RC7). Every
+The outline is 261.31 x 164.97 um (43,108 um2), landscape, with the core
+(256.99 x 160.65 um) 2.16 um inside it on every side (run RC18). Every
 signal pin lies on the outline. The north edge has none. The spans below
-are pin centres in ``dieppe.lef`` of run RC7.
+are pin centres in ``dieppe.lef`` of run RC18.
 
 .. list-table::
    :header-rows: 1
@@ -314,35 +346,37 @@ are pin centres in ``dieppe.lef`` of run RC7.
      - layers
      - span along the edge (um)
    * - west
-     - ``win_*``, ``clk``, ``rst_n``
+     - ``win_*``
      - M4
-     - y 50.7 to 76.2
+     - y 51.2 to 76.6
    * - west
-     - ``seed_*``
-     - M4 (61 pins), M6 (7 pins)
-     - y 20.5 to 41.7
+     - ``seed_*``, ``clk``, ``rst_n``
+     - M4 (62 pins), M6 (``seed_tdata[12:5]``)
+     - y 13.5 to 35.9, with ``clk`` at 30.5 and ``rst_n`` at 31.5 among
+       the seed pins, and ``seed_tlast`` at 51.0 and ``seed_tuser`` at
+       56.0 among the window pins
    * - east
      - ``luma_*``
-     - M4 (46 pins), M6 (86 pins)
-     - y 18.6 to 44.5
+     - M4 (51 pins), M6 (81 pins)
+     - y 17.6 to 42.7
    * - east
      - ``vec_*``
      - M4
-     - y 4.2 to 10.5
+     - y 5.5 to 11.9
    * - south
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
-     - M5, M7 (``scan_out[3]``)
-     - x 4.2 to 33.2, with ``test_mode`` at 57.4
+     - M5, M7 (``scan_out[2]``)
+     - x 7.3 to 28.4, with ``test_mode`` at 60.6
    * - south
      - ``test_clk``
      - M7
-     - x 89.3
+     - x 121.3, among the register port pins
    * - south
      - ``reg_*``
-     - M5, M7 (``reg_wdata[5:0]``, ``reg_wdata[7]``, ``reg_wdata[10]``
-       and ``reg_wdata[13]``)
-     - x 91.9 to 118.7, with the unread ``reg_wdata[31:16]`` at 4.4 to
-       11.5 among the scan pins
+     - M5, M7 (``reg_addr[3:0]``, ``reg_wdata[7:0]``, ``reg_wdata[10]``,
+       ``reg_wdata[15]``, ``reg_clk`` and ``reg_rst_n``)
+     - x 92.1 to 126.4, with the unread ``reg_wdata[31:16]`` at 4.2 to
+       7.1, west of the scan pins
 
 ``dieppe.lef`` gives each pin's exact shape. West and east pins are on the
 horizontal layers M4 and M6, and south pins on the vertical layers M5 and
@@ -399,23 +433,28 @@ the chip must be shared between your level and the block.
      - worst VSS drop at 1.25 x
      - run
    * - func (workload, four channels)
-     - 57.48 mW, of which 41.74 mW in the 13 macros
-     - 12.9 mV (2.04%) at a phase 3 tree buffer, (98.4, 23.5) um
-     - 14.2 mV (2.25%) at a clock buffer of window macro 0, (20.5,
-       162.5) um
-     - RC12
+     - 57.63 mW, of which 41.75 mW in the 13 macros
+     - 12.9 mV (2.05%) at a clock buffer of window macro 2, (67.93,
+       162.27) um
+     - 14.2 mV (2.25%) at a clock buffer of window macro 0, (20.47,
+       162.54) um
+     - RC18
    * - shift, random fill on all 16 chains
-     - 46.27 mW, of which 41.50 mW in the 13 macros
-     - 7.54 mV (1.20%) at window macro 4, (105.5, 120.5) um
-     - 11.34 mV (1.80%) at stripe macro 8, (250.8, 141.4) um
-     - RC12
+     - 46.315 mW, of which 41.500 mW in the 13 macros
+     - 7.56 mV (1.20%) at window macro 4, (105.45, 120.48) um
+     - 11.36 mV (1.80%) at stripe macro 8, (250.77, 141.36) um
+     - RC18
 
 The functional drop was solved at the workload's power and scaled by 1.25.
 The shift drop was solved at the shift power and scaled to 1.25 times the
 larger of the two, which is the functional power. Both rows therefore
-stand at the same 71.85 mW, and the functional current pattern gives the
-larger drop on both rails. Both reports give the power, the scale, the
-worst drop of each rail with its place, and the limit.
+stand at the same 72.03 mW, and the functional current pattern gives the
+larger drop on both rails. Both IR reports of the hand-off give the power,
+the scale, the worst drop of each rail with its place, and the limit. The
+functional row comes from sign-off's percentages (1.637% and 1.802%). The
+functional report starts from sign-off's drops as printed to 0.1 mV
+(10.3 and 11.4 mV), so it gives 12.875 mV (2.04%) and 14.250 mV (2.26%),
+which differ from the table by that rounding.
 
 
 Clocks
@@ -449,9 +488,9 @@ Each port's delay is counted from the mean arrival of its clock at the
 block's registers, and the Liberty models carry these latencies in their
 arcs. The table gives that mean from sign-off, and the earliest and latest
 flip-flop clock pin at SS from ``scripts/metrics/clock_tree.py``, both in
-func mode of run RC7. The 13 SRAM clock pins are left out of the table,
+func mode of run RC18. The 13 SRAM clock pins are left out of the table,
 because they join the tree of ``clk`` early by design. At SS they lead the
-mean by 20.0 to 81.9 ps, and window macro 7 leads most.
+mean by 17.9 to 91.1 ps, and window macro 3 leads most.
 
 .. list-table::
    :header-rows: 1
@@ -462,19 +501,19 @@ mean by 20.0 to 81.9 ps, and window macro 7 leads most.
      - at FF
      - earliest and latest at SS
    * - ``clk``
-     - 499.5 ps
-     - 367.9 ps
-     - 292.9 ps
-     - 470.5 and 545.2 ps (6,844 flip-flops)
+     - 512.6 ps
+     - 385.4 ps
+     - 313.7 ps
+     - 486.3 and 561.0 ps (6,844 flip-flops)
    * - ``reg_clk``
-     - 482.4 ps
-     - 354.2 ps
-     - 279.3 ps
-     - 463.0 and 484.1 ps (68 flip-flops)
+     - 486.7 ps
+     - 356.7 ps
+     - 280.7 ps
+     - 470.4 and 489.1 ps (68 flip-flops)
 
 The registers that meet a port must stand close to that mean, because the
 port budgets count from it. Sign-off measured the one farthest from the
-mean, early or late, in func mode of run RC7:
+mean, early or late, in func mode of run RC18:
 
 .. list-table::
    :header-rows: 1
@@ -485,35 +524,38 @@ mean, early or late, in func mode of run RC7:
      - at FF
      - limit
      - farthest port register
-   * - ``clk`` (624 port registers)
-     - 29.0 ps
-     - 21.1 ps
-     - 18.6 ps
+   * - ``clk`` (623 port registers)
+     - 40.2 ps
+     - 28.2 ps
+     - 21.6 ps
      - 47.2 ps
-     - ``u_window_load.skid_data[36]``, early, at SS and TT,
-       ``u_clock_reset.u_east_reset_sync/stage2``, late, at FF
+     - ``u_window_load.window_write_data[15]``, late
    * - ``reg_clk`` (61 port registers)
-     - 19.4 ps
-     - 12.8 ps
-     - 9.0 ps
+     - 16.3 ps
+     - 10.7 ps
+     - 7.5 ps
      - 200 ps
      - ``u_clock_reset.u_reg_reset_sync.stage2``, early
 
-In shift and capture the largest figure is 69.3 ps at SS, on the
+In shift and capture the largest figure is 66.9 ps at SS, on the
 phase-counter register ``u_clock_reset.phase[1]`` of ``test_clk``, against
 a limit of 125 ps.
 
-Sign-off reads the slew at every register clock pin at TT, and in run RC7
-the worst is 44.3 ps, at ``u_mbist.g_macro[8].misr[23]``. The project's own
-clock-tree check reads every pin of the tree in every mode. Its worst
-clock-path slew is 59.2 ps at SS, 55.0 ps at TT and 54.2 ps at FF, on the
-tree of ``clk`` in func mode and of phase 2 in shift and capture. The limit
+Sign-off reads the slew at every register clock pin at TT, and in run RC18
+the worst is 43.3 ps, at ``u_refiner.u_window_fetch.projection_previous[127]``.
+The project's own clock-tree check reads every pin of the tree in every
+mode. Its worst clock-path slew is 52.1 ps at SS, 43.6 ps at TT and
+41.0 ps at FF, on the tree of ``clk`` in func mode. Shift and capture read
+the same figures on phase 1 at SS and TT and on phase 0 at FF. The limit
 is 60 ps. The same check holds each clock's mean and latest flip-flop
-arrival to those of run RC5, and in run RC7 it failed there. Phase 3
-(``shift_clk3`` and ``capture_clk3``) arrives on average 4.7 ps later than
-in RC5 at SS, 2.5 ps at TT and 1.1 ps at FF, and the registers of
-``test_clk`` up to 0.5 ps later. Every spread and slew of the check
-passed.
+arrival to those of run RC5, and in run RC18 it failed there. The mean
+arrival of ``clk`` is 3.8 ps later than in RC5 at SS, 10.2 ps at TT and
+14.5 ps at FF, and that of ``reg_clk`` 4.1, 2.3 and 1.3 ps later, with its
+latest register 2.0 ps later at SS. At FF, in shift and capture alike, the
+means of phases 2 and 3 are 4.3 and 0.9 ps later and the latest register
+of phase 1 is 0.8 ps later. The check also failed on the spread of ``clk``
+at FF, 55.1 ps against its 50 ps. Every other spread and every slew of the
+check passed.
 
 In shift mode each refiner divides ``test_clk`` into four phase clocks of
 10 ns that rise 2.5 ns apart. Count the rising edges of ``test_clk`` as
@@ -522,8 +564,8 @@ edges with n mod 4 = p and clocks chains p, p + 4, p + 8 and p + 12. All
 four refiners on the chip share ``test_clk`` and ``scan_en``, so phase p of
 every refiner shifts on the same edge. The stagger spreads the shift
 current over four edges. Each edge moves one phase of each refiner, 1,725
-of its 6,900 scan flip-flops (run RC7), so 6,900 on the chip instead of all
-27,600 at once. The register domain shifts on phase 3. In capture mode
+of its 6,900 scan flip-flops (run RC18), so 6,900 on the chip instead of
+all 27,600 at once. The register domain shifts on phase 3. In capture mode
 every phase gate is open and every flip-flop is clocked by each
 ``test_clk`` edge.
 
@@ -542,23 +584,23 @@ the extracted parasitics and 5% late derate:
      - run
    * - ``scan_en``
      - SE of the 6,900 scan flip-flops
-     - 829.8 ps
-     - RC7
+     - 1,034.0 ps
+     - RC18
    * - ``test_mode``
      - SE of the 44 unit clock gates
-     - 597.5 ps
-     - RC7
+     - 597.2 ps
+     - RC18
    * - ``test_mode``
      - the 3 select inputs of the two root multiplexers
-     - 511.2 ps
-     - RC7
+     - 449.3 ps
+     - RC18
    * - ``scan_en`` and ``test_mode``
      - ENA of the five phase gates
-     - 649.5 ps
-     - RC7
+     - 653.1 ps
+     - RC18
 
 Your route from the tester's pins to each refiner's ``scan_en`` and
-``test_mode`` ports must therefore stay under 9.1 ns, so that both settle
+``test_mode`` ports must therefore stay under 8.9 ns, so that both settle
 inside the stop.
 
 
@@ -598,8 +640,8 @@ Each port's external delay is a share of the clock that times it in that
 mode, counted from the mean clock arrival at the block's registers. In
 shift and capture a port takes the phase clock of its registers, or
 ``test_clk`` where its registers lie on several phases. The table gives
-the largest delay that you may use outside the block in run RC7's flat SDC
-files, which hold the exact figure of each port.
+the largest delay that you may use outside the block in run RC18's flat
+SDC files, which hold the exact figure of each port.
 
 .. list-table::
    :header-rows: 1
@@ -623,8 +665,8 @@ files, which hold the exact figure of each port.
    * - ``luma_*``
      - 50%
      - 471.7 ps of ``clk``
-     - 1,250 ps of ``test_clk``
-     - 1,250 ps of ``capture_clk0``
+     - 5,000 ps of ``shift_clk1``
+     - 1,250 ps of ``capture_clk1``
    * - ``vec_*``
      - 65%
      - 613.2 ps of ``clk``
@@ -637,7 +679,7 @@ files, which hold the exact figure of each port.
      - 1,000 ps of ``capture_clk3``
    * - ``scan_in``, ``scan_out``
      - 40%
-     - 377.4 ps of ``clk``; ``scan_in[7]`` and ``scan_out[15]`` 1,600 ps
+     - 377.4 ps of ``clk``; ``scan_in[7]`` and ``scan_out[3]`` 1,600 ps
        of ``reg_clk``
      - 4,000 ps of the chain's phase clock
      - 1,000 ps of the chain's capture clock
@@ -647,16 +689,19 @@ files, which hold the exact figure of each port.
      - 1,000 ps of ``test_clk``
      - 1,000 ps of ``test_clk``
 
-The vector link leaves only 330 ps inside the block. In run RC7 the path
-from ``vec_ready`` to D of ``u_vector_out.vec_data[15]`` has the smallest
-setup slack of the block, 19.3 ps at SS. In sign-off's report it takes
-197.7 ps at SS from the port to D, through the ready buffer tree and the
-data select. Four of its buffers were added for hold: one at the port, the
-delay buffer of the ready select and two ahead of D. The project's
-hold-buffer check fails on any hold buffer on a path with under 30 ps of
-setup slack at SS, and in run RC7 it failed on 84 of them, these four
-included. The motion estimator lies across the die, and your route of the
-vector link must stay within its 613 ps each way.
+The vector link leaves only 330 ps inside the block. In run RC18 its
+tightest path, from ``vec_ready`` to D of ``u_vector_out.vec_data[17]``,
+keeps 23.1 ps of setup slack at SS, and the smallest of the block is
+21.3 ps, from ``seed_tuser`` to D of ``u_seed_load.row_position[0]``.
+Sign-off's report lists only the five worst paths of each clock, so RC18
+does not give the vector path's delay inside the block. In run RC7 its
+tightest vector path took 197.7 ps at SS from the port to D, through the
+ready buffer tree and the data select. The project's hold-buffer check
+fails on any hold buffer on a path with under 30 ps of setup slack at SS,
+and in run RC18 it failed on 86 of them. Two of them sit on paths with
+23.1 ps of setup slack, the slack of the path to ``vec_data[17]``, which
+suggests but does not show that they lie on it. The motion estimator lies across the die, and
+your route of the vector link must stay within its 613 ps each way.
 
 
 Start-up
@@ -676,7 +721,7 @@ Memory BIST
 -----------
 
 The BIST runs March C- on all 13 macros at once, at speed on ``clk`` in
-func mode, and takes about 2,560 core cycles (2.4 us) in run RC7's
+func mode, and takes about 2,560 core cycles (2.4 us) in run RC18's
 testbench.
 
 1. After a core reset and before any traffic, write 1 to ``BIST_CONTROL``
@@ -712,7 +757,7 @@ testbench.
 
 The signatures come from the reference model (``model/dieppe_model.py
 bist``). The testbench's ``bist`` run passed with them on the final netlist
-in run RC7, from each of its four start states (``seed1``, ``seed2``,
+in run RC18, from each of its four start states (``seed1``, ``seed2``,
 ``seed3`` and ``ones``).
 
 
@@ -720,8 +765,8 @@ Scan test
 ---------
 
 The block has 16 chains of SDFHx1 flip-flops, 6,900 in all, stitched by
-placement. In run RC7 twelve chains hold 431 flip-flops and four hold 432
-(chains 7, 8, 9 and 14). Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` on
+placement. In run RC18 twelve chains hold 431 flip-flops and four hold 432
+(chains 6, 7, 8 and 9). Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` on
 phase c mod 4. Each flip-flop passes its inverted output to the next, so a
 chain of odd length gives the complement of what entered it.
 ``dieppe_chains.txt`` lists the phases with their ``test_clk`` edges, each
@@ -751,7 +796,7 @@ To leave test, stop ``test_clk`` low, set ``scan_en`` and ``test_mode`` to
 Estimates and unchecked items
 -----------------------------
 
-These figures of run RC7 rest on models or samples, and you should treat
+These figures of run RC18 rest on models or samples, and you should treat
 them as estimates:
 
 * Paths through the 13 SRAM macros are timed on the kit's typical-only
@@ -762,7 +807,7 @@ them as estimates:
   so glitch power is left out.
 * Wires take the same RC at every corner, because one set of RC rules
   serves SS, TT and FF.
-* DRC ran on 92 of the block's 459 windows, and 73,006 markers in 18 rules
+* DRC ran on 92 of the block's 459 windows, and 72,122 markers in 16 rules
   that stock blocks break too were not judged.
 * ASAP7 has no LVS deck. LVS traced the GDS's metal and vias to the cells'
   pins and extracted no device.

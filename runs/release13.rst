@@ -602,6 +602,28 @@ setup at SS. These are release 1.2's own targets against release 1.1,
 which no run since RC7 has met together, and none is a target of the
 specification.
 
+RC18's hand-off step stopped at the functional IR report, so ``make
+signoff`` also failed there:
+
+::
+
+   ir_report: VDD solved at 57.628 mW, the sum of 55684 instance powers
+   ir_report: FAIL, cannot run: ir/VSS.log does not give the 11.4 mV of the report
+
+The solver's log gives ``Worstcase IR drop: 1.13e-02 V`` and sign-off's
+item 11.4 mV, both rounded from 11.35 mV, and the script allowed them
+0.01 mV apart. It now allows half a step of each rounding (commit
+``ad51451``), and ``make handoff-test`` writes the report from the
+signed-off folder and from a copy whose VSS log gives 1.16e-02 V, which
+must fail. ``make handoff RUN=RC18`` at ``ad51451``, from a clone whose
+``build/`` pointed at RC18's build folder, wrote the views again: the
+read-back gave all nine mode and corner figures equal to sign-off's,
+``readback: 0 misses`` and ``readback: PASS``, and ``manifest.tsv`` lists
+22 files with commit ``ad514510b218`` and run RC18. ``make
+handoff-test`` on those views ended in ``handoff test: PASS, the
+read-back passes the views and fails every bad input``, the moved VSS
+drop among the faults caught.
+
 What is open
 ------------
 
@@ -619,5 +641,7 @@ low, since the router and the estimate treat leaves as signals, which is
 why the move stage exists; the flow's stages read the port constraints
 before parasitics, so their reference register differs from sign-off's;
 the repair at 80% of the slew limit resizes a few hold delay cells, which
-the hold repair after it mends again; RC18's clone moved from
+the hold repair after it mends again; the hand-off views of release 1.3
+were written by a second hand-off run on RC18's database, not by RC18's
+own; RC18's clone moved from
 ``b0ee61f`` to ``1183cee`` during placement, as given above.
